@@ -1,0 +1,369 @@
+=====================================
+rqc interface and register reference
+=====================================
+
+The ray-query context cache ``rqc`` holds the suspended state of inline ray
+queries for one shader core. A shader sends a step on a handle, the cache sends
+the handle's context to the intersection unit, and the unit writes the node
+stack back with updates. Contexts that do not fit are written to memory and
+read back when a later step needs them. This document gives what is seen at the
+ports and registers, fully enough to build a testbench from.
+
+All of the block's ports except the APB group are synchronous to ``clk``. The
+APB group is synchronous to ``apb_clk``, which is asynchronous to ``clk``.
+Every transfer on a valid/ready port happens in a cycle in which both valid and
+ready are high at the rising edge. Once valid is raised it stays high, with its
+data unchanged, until the transfer. Ready may rise and fall at any time.
+
+Handles and storage
+===================
+
+A handle is 11 bits. Bits [1:0] select one of four banks, bits [5:2] one of 16
+sets in the bank, and bits [10:6] are the tag. Each set has ``WAYS`` ways (3 or
+4, fixed at synthesis). A way holds one context, which is two 256-bit rows: the
+state row (the ray) and the stack row (the node stack and the closest hit).
+
+State row:
+
+=========  ============================================
+bits       field
+=========  ============================================
+[31:0]     origin x
+[63:32]    origin y
+[95:64]    origin z
+[127:96]   t-min
+[159:128]  direction x
+[191:160]  direction y
+[223:192]  direction z
+[255:224]  t-max
+=========  ============================================
+
+The block never interprets the state row. It stores it as the init step gave
+it.
+
+Stack row:
+
+=========  ============================================
+bits       field
+=========  ============================================
+[191:0]    node entries 0 to 5, entry i in [32i+31:32i]
+[223:192]  closest-hit distance
+[247:224]  primitive index (24 bits)
+[250:248]  stack pointer (SP, 0 to 6)
+[255:251]  reserved, written as zero
+=========  ============================================
+
+Entries 0 to SP-1 are the live nodes. The SP field of the row always equals the
+SP that the block keeps beside the tag, because SP only changes when the row is
+written. A distance is an IEEE-754 single that is never negative, and
+distances are compared as unsigned 32-bit integers, which orders such floats
+correctly. An init writes the distance as +infinity (``0x7F800000``) and the
+primitive index as ``0xFFFFFF``.
+
+Each way also has a count of outstanding node fetches (0 to 3). A context with
+a nonzero count is pinned: the intersection unit owns its stack, it is never
+chosen for eviction, and steps that would change it return busy.
+
+Steps and status
+================
+
+Step port (west edge)
+---------------------
+
+=====================  ===  =====  ================================================
+port                   dir  width  meaning
+=====================  ===  =====  ================================================
+``sh_step_valid``      in   1      a step is offered
+``sh_step_ready``      out  1      the block takes the step
+``sh_step_cmd``        in   64     step command, below
+``sh_step_payload``    in   256    init: the state row; commit: the hit; else unused
+``sh_status_valid``    out  1      a status is offered
+``sh_status_ready``    in   1      the shader takes the status
+``sh_status_data``     out  64     status, below
+=====================  ===  =====  ================================================
+
+Step command:
+
+=========  ===========  ===================================================
+bits       field        meaning
+=========  ===========  ===================================================
+[1:0]      opcode       0 init, 1 proceed, 2 commit, 3 abort
+[12:2]     handle       11-bit handle
+[17:13]    step tag     returned in the step's status
+[31:18]    reserved     ignored
+[63:32]    root node    init only: written to stack entry 0
+=========  ===========  ===================================================
+
+For a commit, ``sh_step_payload[31:0]`` is the hit distance and
+``sh_step_payload[55:32]`` the primitive index. Payload bits that a step does
+not use are ignored.
+
+Status:
+
+=========  ==================  =============================================
+bits       field               meaning
+=========  ==================  =============================================
+[2:0]      code                0 ok, 1 sent, 2 done, 3 busy, 4 to 7 unused
+[7:3]      step tag            the step tag of the step that this answers
+[39:8]     distance            done only, else zero
+[63:40]    primitive index     done only, else zero
+=========  ==================  =============================================
+
+Every accepted step gets exactly one status.
+
+What each step does
+-------------------
+
+A handle is *resident* when a way holds its context in the valid state. It is
+*in transit* while its context is being written to memory (evicting) or read
+back (filling), and it *has queued steps* while the replay queue holds a step
+for it.
+
+=========  ================================  =====================  ===========================================
+step       resident, count 0                 resident, pinned       not resident, or in transit, or queued
+=========  ================================  =====================  ===========================================
+init       rows overwritten, SP = 1; ok      busy                   a way is allocated and written, SP = 1; ok.
+                                                                    Busy if the handle is in transit or has
+                                                                    queued steps, or if no way of the set can
+                                                                    be taken (every way pinned or in transit)
+proceed    SP > 0: context sent, count + 1;  busy                   queued, then replayed as if resident
+           sent. SP = 0: done, with the
+           row's distance and primitive
+           index, nothing changes
+commit     if the hit's distance is below    busy                   queued, then replayed as if resident
+           the row's, both hit fields are
+           written; ok in every case
+abort      the way is freed; ok              abort pending is set;  not resident and not in transit or queued:
+                                             ok. The way is freed   ok, nothing changes. Otherwise busy
+                                             when the count
+                                             returns to zero
+=========  ================================  =====================  ===========================================
+
+A busy step has no effect. An init to a resident, unpinned handle also clears
+abort pending. An init that finds its handle absent takes an invalid way of the
+set if there is one, and otherwise evicts a valid way with a count of zero and
+no step in flight or queued; which such way is evicted is free. If an eviction
+is needed and no victim buffer is free, the init waits; it is not busy.
+
+Init and abort never read memory and never join the replay queue. A queued
+proceed or commit waits until its context has been read back into a way. All
+queued steps of one handle are then replayed in arrival order, before any newer
+step to that handle, and the way is not evicted until the last of them has been
+replayed. A proceed or commit to a handle that has never been initialized, or
+whose context was aborted, reads whatever memory holds at the handle's address.
+Its outcome is undefined, and software must not send one.
+
+The front end accepts a step only while the replay queue has a free entry for
+every step it has accepted and not yet resolved, so the 32-entry queue never
+overflows.
+
+Order of statuses
+-----------------
+
+Statuses of one handle leave in the order in which their steps were accepted,
+except that a busy status may overtake earlier steps of its handle. Statuses of
+different handles may leave in any order, because a miss on one handle does not
+hold back steps to others.
+
+Intersection-unit link (east edge)
+==================================
+
+=====================  ===  =====  ================================================
+port                   dir  width  meaning
+=====================  ===  =====  ================================================
+``ix_ctx_valid``       out  1      a context is offered
+``ix_ctx_ready``       in   1      the intersection unit takes it
+``ix_ctx_data``        out  512    [255:0] state row, [511:256] stack row
+``ix_ctx_tag``         out  16     [10:0] handle, [12:11] way, [15:13] SP
+``ix_upd_valid``       in   1      an update is offered
+``ix_upd_ready``       out  1      the block takes the update
+``ix_upd_data``        in   384    update, below
+=====================  ===  =====  ================================================
+
+Update:
+
+=========  ===========  ===================================================
+bits       field        meaning
+=========  ===========  ===================================================
+[255:0]    stack row    the new stack row; its SP field [250:248] is ignored
+[266:256]  handle       the context's handle
+[268:267]  way          the way that ``ix_ctx_tag`` gave
+[271:269]  SP           the new stack pointer, 0 to 6
+[273:272]  retire       node fetches that this update completes
+[275:274]  start        node fetches that this update starts
+[383:276]  reserved     ignored
+=========  ===========  ===================================================
+
+An update is applied when the way that it names (bank and set from the handle)
+is valid, holds the handle's tag and has a count C of at least one, and when
+retire is at most C and C - retire + start is at most 3. It then writes the
+stack row whole with the new SP, and sets the count to C - retire + start. If
+the new count is zero and abort pending is set, the way is freed. An update
+that breaks any of these rules, or whose SP is above 6, is dropped: nothing
+changes, and ``UPD_ERR`` is set in STATUS. The unit keeps at most three node
+fetches outstanding for a context.
+
+A proceed's context is offered at ``ix_ctx`` no later than seven cycles after
+its step transfer when ``ix_ctx_ready`` is high (``hit_latency_cycles``).
+The design gives five.
+
+Memory port (south edge)
+========================
+
+=====================  ===  =====  ================================================
+port                   dir  width  meaning
+=====================  ===  =====  ================================================
+``mem_req_valid``      out  1      a request is offered
+``mem_req_ready``      in   1      memory takes it
+``mem_req_write``      out  1      1 write, 0 read
+``mem_req_addr``       out  40     byte address
+``mem_req_data``       out  256    write data
+``mem_rsp_valid``      in   1      a read response beat is offered
+``mem_rsp_ready``      out  1      the block takes the beat
+``mem_rsp_data``       in   256    read data
+=====================  ===  =====  ================================================
+
+A context lives in memory at ``CTX_BASE + handle * 64``: the state row in the
+first 32 bytes and the stack row in the next 32, bit 0 of a row at the lowest
+byte. An eviction sends two write requests, the state row at that address and
+then the stack row at the address plus 32. A fill sends one read request at
+the context's address, and memory answers with two beats, the state row and
+then the stack row. Memory answers reads in request order, and a read returns
+the data of every write that it accepted before it. The block reads a handle
+only after both write requests of any eviction of that handle have been
+accepted, so a fill always returns the last context written.
+
+Register block (north edge)
+===========================
+
+APB ports:
+
+=====================  ===  =====  ================================================
+port                   dir  width  meaning
+=====================  ===  =====  ================================================
+``apb_clk``            in   1      100 MHz APB clock
+``apb_rst_n``          in   1      APB reset, active low, asynchronous at the port
+``apb_psel``           in   1      APB select
+``apb_penable``        in   1      APB enable
+``apb_pwrite``         in   1      1 write, 0 read
+``apb_paddr``          in   12     byte address
+``apb_pwdata``         in   32     write data
+``apb_prdata``         out  32     read data, valid with ``apb_pready``
+``apb_pready``         out  1      access completes
+``apb_pslverr``        out  1      access to an unmapped address
+=====================  ===  =====  ================================================
+
+An access completes in its first access cycle (no wait state) whenever the APB
+side holds a valid copy of the configuration. ``apb_paddr[1:0]`` is ignored.
+
+Registers:
+
+=======  ===============  ======  =========  ======================================
+offset   name             access  reset      meaning
+=======  ===============  ======  =========  ======================================
+0x000    ID               RO      0x52514301 block identifier
+0x004    CTX_BASE_LO      RW      0          [31:6] CTX_BASE bits 31:6; [5:0] read 0
+0x008    CTX_BASE_HI      RW      0          [7:0] CTX_BASE bits 39:32; [31:8] read 0
+0x00C    STATUS           RO/W1C  0          [0] UPD_ERR, [1] EVICT_HIT, [7:2] zero,
+                                             [8] CORE_READY, [31:9] zero
+=======  ===============  ======  =========  ======================================
+
+Any other offset reads zero, ignores writes and answers with ``apb_pslverr``
+high. Writing a one to ``UPD_ERR`` or ``EVICT_HIT`` clears that bit in the
+core. ``UPD_ERR`` is set by a dropped update. ``EVICT_HIT`` is set by a step
+that names a context while it is being evicted. It belongs to revision B0 and
+reads zero in A0. ``CORE_READY`` is high while the core holds a valid copy of
+the configuration.
+
+The core keeps the live copy of the configuration and all status. The APB side
+keeps a copy of each, and the two are kept equal by a request and acknowledge
+handshake in each direction, with the data held stable by the sender. A write
+to a configuration register completes at once in the APB copy and reaches the
+core a few cycles later. STATUS reads the APB copy, which follows the core
+within 16 ``apb_clk`` cycles. Software changes CTX_BASE only while no context
+is resident or in transit, for example before the first init after a core
+reset.
+
+Scan and clock ports (north edge)
+=================================
+
+=====================  ===  =====  ================================================
+port                   dir  width  meaning
+=====================  ===  =====  ================================================
+``clk``                in   1      core clock, 1.0 GHz
+``rst_n``              in   1      core reset, active low, asynchronous at the port
+``scan_en``            in   1      scan shift enable, low in functional mode
+``scan_in``            in   16     scan chain inputs
+``scan_out``           out  16     scan chain outputs
+=====================  ===  =====  ================================================
+
+Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``apb_clk``
+registers. In the RTL the scan outputs are tied low. The chains are stitched
+in the layout.
+
+Resets
+======
+
+Each reset is asynchronous at its port, and is synchronized into its own clock
+domain by two registers, so it acts within two cycles of that clock and ends
+two cycles after the port rises. Every register inside has a synchronous reset
+or none.
+
+A core reset (``rst_n``) resets the whole ``clk`` domain: the shader logic,
+the intersection unit and the memory port on the other side of the block are
+reset with it, and a testbench resets its models of them too. It clears the
+tags, the counts, the replay queue and all work in flight, so every resident
+context is lost. While it lasts, ``sh_step_ready``, ``ix_upd_ready`` and
+``mem_rsp_ready`` are low and ``sh_status_valid``, ``ix_ctx_valid`` and
+``mem_req_valid`` are low. The APB registers keep their values. When it ends,
+the core asks the APB side for the configuration, and ``sh_step_ready`` stays
+low until the copy has arrived (``CORE_READY``). The update and memory ports
+are ready from the first cycle after the reset ends.
+
+An APB reset (``apb_rst_n``) alone leaves the core untouched. While it lasts,
+``apb_pready`` is low. When it ends, the APB side reloads its copy from the
+core before it completes any access, so CTX_BASE then reads the core's value.
+If the core has no valid copy at that time, for example because it is in reset
+itself, the APB side loads the reset values, completes accesses at once, and
+sends those values to the core. So no APB access ever waits on a core in
+reset, and after both resets in any overlap both copies hold the reset values.
+
+Requests that meet
+==================
+
+================================================  =================================================
+case                                              outcome
+================================================  =================================================
+two steps on one handle back to back              the second sees every effect of the first; a
+                                                  proceed after a commit returns the committed hit
+a step and an update on one bank in one cycle     the update goes first and the step waits a cycle
+                                                  (A0); in B0 a step that lost once goes first
+a step and an update on one handle                as above: one handle is one bank, and the step
+                                                  sees the update's count and stack
+a commit or evicting init, then an update on      the update waits until the commit's write or the
+its bank                                          init's write is done; both take effect
+a fill and a step on one handle                   the step is queued and replayed after the fill,
+                                                  in arrival order
+an eviction, then a fill of one handle            the read is sent only after both write requests
+                                                  were accepted; the fill returns the evicted data
+an init on a handle that is in transit            busy
+two queued handles that need the same way         each is replayed in turn; a filled way is kept
+                                                  until its queued steps are replayed
+a core reset with traffic in flight               every context and transfer in flight is lost;
+                                                  the neighbours are reset with the block
+an APB access in the first cycle after an APB     waits (``apb_pready`` low) until the reload from
+reset                                             the core, or the reset values, are in place
+an APB access in the first cycle after a core     completes at once from the APB copy
+reset
+a step in the first cycle after a core reset      not accepted until ``CORE_READY``
+an update or memory beat in the first cycle       accepted
+after a core reset
+================================================  =================================================
+
+Revision B0
+===========
+
+B0 changes two things, and nothing else at the ports. A step that lost its
+bank to an update in one cycle wins it in the next (one aging bit per bank).
+``EVICT_HIT`` in STATUS is set when a step names a handle whose context is
+being evicted.

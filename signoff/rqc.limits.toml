@@ -1,0 +1,96 @@
+# Ray-query context cache: sign-off limits from the specification
+kind = "block"
+kit = "asap7"
+
+# planned size: about 50,000 instances; ceiling at twice that
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_64x256 = 6.0
+
+# core clock, locked 1:16 to the memory pin rate
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# APB clock, asynchronous to the core clock
+[[timing.clock]]
+name = "apb_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# scan shift, every clock
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# shader ports, west edge, abutting neighbour
+[[timing.port]]
+name = "sh_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# intersection-unit ports, east edge, abutting neighbour
+[[timing.port]]
+name = "ix_*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# memory port, south edge, routed to the L1
+[[timing.port]]
+name = "mem_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# APB, north edge
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# every other port and mode (clocks, resets, scan, and every port in shift)
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# throughput and latency from the sustained workload
+[[goal]]
+figure = "bench_step_rate_pct"
+min = 100.0
+
+[[goal]]
+figure = "bench_update_rate_pct"
+min = 100.0
+
+[[goal]]
+figure = "bench_evict_rate_pct"
+min = 50.0
+
+[[goal]]
+figure = "bench_hit_latency_cycles"
+max = 7.0
