@@ -1,0 +1,103 @@
+# Simulation (poppy): scan shift through the stitched chains and the four-state reset check
+
+SIM_THREADS = 4
+SIM_SEED = 1
+SIM_TIMEOUT_S = 300
+SIM_RUN = timeout $(SIM_TIMEOUT_S) $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED)
+
+# A netlist runs on the kit's cell models without their timing. The models are written
+# at run time for all three thresholds, since the kit has RVT ones only.
+SIM_NETLIST_RUN = $(SIM_RUN) -nospecify
+ASAP7_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODEL = tb/models/fakeram7_64x256.sv
+CELL_MODELS_RUN = python3 -B tests/scan/cell_models.py --kit $(ASAP7_CELL_MODELS)
+
+SCAN_NETLIST ?= build/pnr/3_place.v
+SCAN_DIR ?= build/scan/check
+XCHECK_NETLIST ?= build/pnr/3_place.v
+XCHECK_RTL ?= $(sort $(wildcard rtl/*.sv))
+XCHECK_RTL_DIR ?= build/xcheck/rtl
+XCHECK_NETLIST_DIR ?= build/xcheck/netlist
+
+.PHONY: scan-sim test-scan-sim xcheck-rtl xcheck-netlist test-xcheck
+
+# Trace the chains of the netlist, then shift patterns through all of them
+scan-sim: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR); start=$$(date +%s); \
+	$(CELL_MODELS_RUN) --netlist $(SCAN_NETLIST) $(SCAN_DIR)/cells.v || exit 1; \
+	python3 -B tests/scan/trace_chains.py --models $(SCAN_DIR)/cells.v $(MACRO_MODEL) \
+	    --header $(SCAN_DIR)/chains.svh --report $(SCAN_DIR)/chains.rpt $(SCAN_NETLIST) || exit 1; \
+	status=0; \
+	$(SIM_NETLIST_RUN) +incdir+$(SCAN_DIR) tests/scan/scan_tb.sv $(SCAN_NETLIST) $(SCAN_DIR)/cells.v $(MACRO_MODEL) \
+	    --top scan_tb > $(SCAN_DIR)/sim.log 2>&1 || status=$$?; \
+	grep -E '^(chain .*: |scan shift:|ERROR)' $(SCAN_DIR)/sim.log | head -n 60; \
+	if [ $$status -ne 0 ] || ! grep -q '^scan shift: all 16 chains passed' $(SCAN_DIR)/sim.log; then \
+	    tail -n 5 $(SCAN_DIR)/sim.log; echo "scan-sim: FAILED (exit $$status), see $(SCAN_DIR)/sim.log"; exit 1; \
+	fi; \
+	echo "scan-sim: passed on $(SCAN_NETLIST) in $$(( $$(date +%s) - start )) s"
+
+# Each broken copy of the netlist must fail the scan check with the expected message: a cut
+# chain in the trace, and a clock gate that is not forced on in the shift itself
+SCAN_CASES = cut_chain gate_off
+cut_chain_BREAK = --cut=7
+cut_chain_MESSAGE = chain 7: broken after
+gate_off_BREAK = --gate-off
+gate_off_MESSAGE = of 16 chains failed
+
+test-scan-sim: $(SCAN_NETLIST)
+	@mkdir -p build/scan; failed=0; passed=0; \
+	$(CELL_MODELS_RUN) build/scan/break_cells.v > /dev/null || exit 1; \
+	for case in $(foreach name,$(SCAN_CASES),'$(name)|$($(name)_BREAK)|$($(name)_MESSAGE)'); do \
+	    name=$${case%%|*}; rest=$${case#*|}; option=$${rest%%|*}; message=$${rest#*|}; \
+	    python3 -B tests/scan/break_chain.py --models build/scan/break_cells.v $(MACRO_MODEL) $$option \
+	        $(SCAN_NETLIST) build/scan/$$name/3_place.v || exit 1; \
+	    if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-sim \
+	            SCAN_NETLIST=build/scan/$$name/3_place.v SCAN_DIR=build/scan/$$name > build/scan/$$name.log 2>&1; then \
+	        echo "$$name: the scan check passed a broken netlist"; failed=$$((failed + 1)); \
+	    elif grep -q -- "$$message" build/scan/$$name.log; then \
+	        echo "$$name: failed as expected: $$(grep -m1 -- "$$message" build/scan/$$name.log)"; passed=$$((passed + 1)); \
+	    else \
+	        echo "$$name: the scan check failed without the expected message"; tail -n 5 build/scan/$$name.log; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Reset check on the RTL, with the macro and clock gate models
+xcheck-rtl:
+	@mkdir -p $(XCHECK_RTL_DIR); start=$$(date +%s); status=0; \
+	$(SIM_RUN) $(if $(WAYS),+define+RQC_WAYS=$(WAYS)) tests/xcheck/xcheck_tb.sv $(XCHECK_RTL) \
+	    tb/models/icg_cell.sv $(MACRO_MODEL) --top xcheck_tb > $(XCHECK_RTL_DIR)/sim.log 2>&1 || status=$$?; \
+	grep -E 'unknown|statuses|ERROR|STATUS' $(XCHECK_RTL_DIR)/sim.log | head -n 40; \
+	if [ $$status -ne 0 ] || ! grep -q '^reset check: no unknown output after reset' $(XCHECK_RTL_DIR)/sim.log; then \
+	    tail -n 5 $(XCHECK_RTL_DIR)/sim.log; echo "xcheck-rtl: FAILED (exit $$status), see $(XCHECK_RTL_DIR)/sim.log"; exit 1; \
+	fi; \
+	echo "xcheck-rtl: passed in $$(( $$(date +%s) - start )) s"
+
+# Reset check on a netlist, from X in every register and macro
+xcheck-netlist: $(XCHECK_NETLIST)
+	@mkdir -p $(XCHECK_NETLIST_DIR); start=$$(date +%s); status=0; \
+	$(CELL_MODELS_RUN) --netlist $(XCHECK_NETLIST) $(XCHECK_NETLIST_DIR)/cells.v || exit 1; \
+	$(SIM_NETLIST_RUN) tests/xcheck/xcheck_tb.sv $(XCHECK_NETLIST) $(XCHECK_NETLIST_DIR)/cells.v $(MACRO_MODEL) \
+	    --top xcheck_tb > $(XCHECK_NETLIST_DIR)/sim.log 2>&1 || status=$$?; \
+	grep -E 'unknown|statuses|ERROR|STATUS' $(XCHECK_NETLIST_DIR)/sim.log | head -n 40; \
+	if [ $$status -ne 0 ] || ! grep -q '^reset check: no unknown output after reset' $(XCHECK_NETLIST_DIR)/sim.log; then \
+	    tail -n 5 $(XCHECK_NETLIST_DIR)/sim.log; echo "xcheck-netlist: FAILED (exit $$status), see $(XCHECK_NETLIST_DIR)/sim.log"; exit 1; \
+	fi; \
+	echo "xcheck-netlist: passed on $(XCHECK_NETLIST) in $$(( $$(date +%s) - start )) s"
+
+# The RTL with the reset of the link buffer's valid register taken out must fail the check
+test-xcheck:
+	@mkdir -p build/xcheck/drop_reset; \
+	python3 -B tests/xcheck/drop_reset.py --register link_valid_q --output build/xcheck/drop_reset/rtl $(XCHECK_RTL) || exit 1; \
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory xcheck-rtl XCHECK_RTL_DIR=build/xcheck/drop_reset \
+	        XCHECK_RTL="$(addprefix build/xcheck/drop_reset/rtl/,$(notdir $(XCHECK_RTL)))" \
+	        > build/xcheck/drop_reset.log 2>&1; then \
+	    echo "drop_reset: the reset check passed RTL without the reset of link_valid_q"; echo "0 passed, 1 failed"; exit 1; \
+	elif grep -q 'ix_ctx_valid is unknown' build/xcheck/drop_reset.log; then \
+	    echo "drop_reset: failed as expected: $$(grep -m1 'ix_ctx_valid is unknown' build/xcheck/drop_reset.log)"; \
+	    echo "1 passed, 0 failed"; \
+	else \
+	    echo "drop_reset: the reset check failed without the expected message"; tail -n 5 build/xcheck/drop_reset.log; \
+	    echo "0 passed, 1 failed"; exit 1; \
+	fi
