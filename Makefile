@@ -1,0 +1,100 @@
+# rqc: synthesis, floorplan, power grid and placement
+
+include tools/tools.mk
+include tools/synth.mk
+include tools/sim.mk
+
+PNR_DIR = build/pnr
+PNR_REPORTS = $(PNR_DIR)/reports
+NETLIST = build/synth/rqc.v
+FUNC_SDC = constraints/func.sdc
+SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+
+FLOW_ENV = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) \
+    PNR_THREADS=$(PNR_THREADS) NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC)
+
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl flow/checks.tcl $(SDC_FILES)
+FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/spares.tcl $(NETLIST)
+PDN_INPUTS = $(FLOW_COMMON) flow/pdn.tcl $(PNR_DIR)/1_floorplan.key
+PLACE_INPUTS = $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl $(PNR_DIR)/2_pdn.key
+
+# A stage runs again when the hash of its inputs differs from the one its last good run
+# stored. Dates are not used, since a fresh checkout dates every file anew. Each stage's
+# inputs include the previous stage's hash, so a change reruns every stage after it.
+define run_stage
+	@mkdir -p $(PNR_REPORTS)
+	@key=$$({ $(PNR_VERSION); cat $(2); } | sha256sum | cut -d' ' -f1); \
+	if [ -f $(PNR_DIR)/$(1).key ] && [ "$$(cat $(PNR_DIR)/$(1).key)" = "$$key" ] && [ -f $(PNR_DIR)/$(1).odb ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(PNR_DIR)/$(1).key; \
+	    echo "$(1): running $(3)"; \
+	    start=$$(date +%s); \
+	    if $(FLOW_ENV) $(PNR_RUN) $(3) > $(PNR_DIR)/$(1).log 2>&1; then \
+	        echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	        echo $$key > $(PNR_DIR)/$(1).key; \
+	    else \
+	        tail -n 30 $(PNR_DIR)/$(1).log; echo "$(1): FAILED, see $(PNR_DIR)/$(1).log"; exit 1; \
+	    fi; \
+	fi
+endef
+
+# Everything that continuous integration runs; see scripts/ci.sh
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+.PHONY: floorplan pdn place check-floorplan picture ci-flow test-flow-checks test-check-floorplan
+
+floorplan: synth
+	$(call run_stage,1_floorplan,$(FLOORPLAN_INPUTS),flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call run_stage,2_pdn,$(PDN_INPUTS),flow/pdn.tcl)
+
+place: pdn
+	$(call run_stage,3_place,$(PLACE_INPUTS),flow/place.tcl)
+	@cat $(PNR_REPORTS)/3_place.rpt
+
+$(PNR_DIR)/3_place.v $(PNR_DIR)/3_place.def: place ;
+
+check-floorplan: $(PNR_DIR)/3_place.def
+	FLOW_HOME=$(FLOW_HOME) FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def PLACED_DEF=$(PNR_DIR)/3_place.def \
+	    $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+picture: $(PNR_DIR)/3_place.def
+	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=doc/images/rqc_placed.png \
+	    $(OPENROAD_RUN) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+	@ls -l doc/images/rqc_placed.png
+
+ci-flow: place
+	$(MAKE) eqcheck
+	$(MAKE) check-floorplan
+
+# Each bad input in tests/cases/flow must stop the check that it is made for
+FLOW_CHECK_CASES = unmatched_constraint unconstrained_endpoint overlapping_macro open_supply_pin
+
+test-flow-checks: place
+	@failed=0; passed=0; \
+	for case in $(FLOW_CHECK_CASES); do \
+	    if $(FLOW_ENV) CHECK_CASE=$$case $(PNR_RUN) flow/check_case.tcl > $(PNR_DIR)/case_$$case.log 2>&1; then \
+	        echo "$$case: the check passed a bad input"; failed=$$((failed + 1)); \
+	    elif grep -q "^CASE FAILED AS EXPECTED" $(PNR_DIR)/case_$$case.log; then \
+	        echo "$$case: stopped as expected: $$(grep -m1 '^CHECK:' $(PNR_DIR)/case_$$case.log)"; passed=$$((passed + 1)); \
+	    else \
+	        echo "$$case: the run failed without the check's message"; tail -n 5 $(PNR_DIR)/case_$$case.log; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+test-check-floorplan: $(PNR_DIR)/3_place.def
+	sed -f tests/cases/flow/flipped_macro.sed $(PNR_DIR)/3_place.def > $(PNR_DIR)/flipped_macro.def
+	@if FLOW_HOME=$(FLOW_HOME) FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def PLACED_DEF=$(PNR_DIR)/flipped_macro.def \
+	        $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+	        > $(PNR_DIR)/flipped_macro.log 2>&1; then \
+	    echo "flipped_macro: the floorplan check passed a flipped macro"; echo "0 passed, 1 failed"; exit 1; \
+	elif grep -q "orientation" $(PNR_DIR)/flipped_macro.log; then \
+	    grep -m1 "orientation" $(PNR_DIR)/flipped_macro.log; echo "1 passed, 0 failed"; \
+	else \
+	    tail -n 5 $(PNR_DIR)/flipped_macro.log; echo "0 passed, 1 failed"; exit 1; \
+	fi

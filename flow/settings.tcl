@@ -1,0 +1,16 @@
+# Settings of the flow, which the floorplan check reads too
+
+# Floorplan
+set target_utilization 0.56
+set sram_pin_halo 5.4
+set sram_halo_y 1.08
+
+# Routing: signals on M2 to M7, supply mesh on M8 and M9 with block pins on M9
+set signal_layers M2-M7
+set clock_layers M4-M7
+set mesh_layers {M8 M9}
+set supply_pin_layer M9
+
+# Scan: chains 0 to 14 on clk, chain 15 on apb_clk
+set scan_chains_clk 15
+set scan_chain_length_spread 2

@@ -1,0 +1,7 @@
+# Take one register's VDD pin off the supply
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        [$inst findITerm VDD] disconnect
+        break
+    }
+}
