@@ -166,6 +166,7 @@ module rqc #(
     logic                  queue_match;
     logic                  victim_match;
     logic                  replay_valid_q;
+    logic                  replay_alloc_q;
     logic                  replay_commit;
     logic [10:0]           replay_handle;
     logic [4:0]            replay_tag;
@@ -285,6 +286,7 @@ module rqc #(
         .queue_match        (queue_match),
         .victim_match       (victim_match),
         .replay_valid       (replay_valid_q),
+        .replay_alloc       (replay_alloc_q),
         .replay_commit      (replay_commit),
         .replay_handle      (replay_handle),
         .replay_bank_oh     (replay_bank_oh),
@@ -358,12 +360,14 @@ module rqc #(
         .s0_handle         (s0_handle),
         .queue_match       (queue_match),
         .victim_match      (victim_match),
-        .enqueue           (step_take & step_queue),
+        .enqueue           (step_take & step_queue & ~replay_valid_q),
         .enqueue_commit    (s0_op[1]),
         .enqueue_tag       (s0_step_tag),
         .enqueue_hit       (s0_payload[55:0]),
         .enqueue_ready     (queue_ready),
+        .enqueue_alloc     (fill_alloc),
         .replay_valid_q    (replay_valid_q),
+        .replay_alloc_q    (replay_alloc_q),
         .replay_commit     (replay_commit),
         .replay_handle     (replay_handle),
         .replay_tag        (replay_tag),
@@ -381,6 +385,7 @@ module rqc #(
         .victim_data       (read_data),
         .fill_space        (fill_space),
         .fill_alloc        (fill_alloc),
+        .fill_alloc_handle (step_handle),
         .fill_alloc_way    (step_way),
         .fill_valid_q      (fill_valid_q),
         .fill_set_q        (fill_set_q),

@@ -1,11 +1,11 @@
 // Eviction, fill and replay
 //
 // Victims are read into three 512-bit buffers and written to memory in two beats, in the
-// order they were taken. A miss allocates its way at S1 and pushes a fill, whose read goes
-// out once no victim buffer still holds the same handle, and whose two response beats are
-// gathered in the fill buffer until the bank takes them. Missed proceeds and commits wait
-// in a 32-entry replay queue, linked per handle in arrival order; when a handle's fill is
-// written, its entries become ready and the oldest of each handle is replayed into S1.
+// order they were taken. Missed proceeds and commits wait in a 32-entry replay queue,
+// linked per handle in arrival order. A miss takes its way and a fill at S1 when it can,
+// and otherwise its oldest entry goes back through S1 later to retry; the fill's read goes
+// out once no victim buffer still holds the handle. When the fill is written, the handle's
+// entries become ready and the oldest of each handle is replayed into S1.
 module rqc_evict_fill #(
     parameter int WAYS = 4
 ) (
@@ -25,7 +25,9 @@ module rqc_evict_fill #(
     input  logic [4:0]            enqueue_tag,
     input  logic [55:0]           enqueue_hit,
     input  logic                  enqueue_ready,
+    input  logic                  enqueue_alloc,
     output logic                  replay_valid_q,
+    output logic                  replay_alloc_q,
     output logic                  replay_commit,
     output logic [10:0]           replay_handle,
     output logic [4:0]            replay_tag,
@@ -47,6 +49,7 @@ module rqc_evict_fill #(
     // fills
     output logic                  fill_space,
     input  logic                  fill_alloc,
+    input  logic [10:0]           fill_alloc_handle,
     input  logic [1:0]            fill_alloc_way,
     output logic                  fill_valid_q,
     output logic [3:0]            fill_set_q,
@@ -81,11 +84,17 @@ module rqc_evict_fill #(
     logic [31:0]                 entry_head_q;
     logic [31:0]                 entry_tail_q;
     logic [31:0]                 entry_issued_q;
+    logic [31:0]                 entry_alloc_q;
+    logic [31:0]                 entry_blocked_q;
     logic [31:0][4:0]            entry_next_q;
     logic [31:0]                 same_handle;
     logic [31:0]                 filled_handle;
     logic [31:0]                 free_oh;
     logic [4:0]                  free_index;
+    logic [31:0]                 waiting;
+    logic [31:0]                 retry_open;
+    logic                        retry_allowed;
+    logic [2:0]                  retry_wait_q;
     logic [31:0]                 candidate;
     logic [31:0]                 pick_oh;
     logic [31:0]                 entry_gate;
@@ -100,8 +109,16 @@ module rqc_evict_fill #(
 
     assign queue_match = |same_handle;
     assign free_oh     = ~entry_valid_q & (entry_valid_q + 1'b1);
-    assign candidate   = entry_valid_q & entry_ready_q & entry_head_q & ~entry_issued_q;
     assign pick_oh     = candidate & ~(candidate - 1'b1);
+
+    // A head without a way is retried only while a fill slot and a victim buffer are free.
+    // A failed retry blocks its entry until every waiting head has had a turn and holds off
+    // all retries for seven cycles, so retries that keep failing take little of S1.
+    assign waiting       = entry_valid_q & entry_head_q & ~entry_alloc_q & ~entry_issued_q;
+    assign retry_open    = waiting & ~entry_blocked_q;
+    assign retry_allowed = fill_space & victim_space & (retry_wait_q == 3'd0);
+    assign candidate     = (entry_valid_q & entry_ready_q & entry_head_q & ~entry_issued_q)
+                         | ({32{retry_allowed}} & retry_open);
 
     always_comb begin
         free_index = '0;
@@ -138,8 +155,12 @@ module rqc_evict_fill #(
     logic [3:0]            picked_bank_oh;
     logic [15:0]           picked_set_oh;
     logic [4:0]            replay_next;
+    logic                  replay_done;
+    logic                  retry_done;
 
     assign replay_load = (~replay_valid_q | replay_take) & (|candidate);
+    assign replay_done = replay_take & ~replay_alloc_q;
+    assign retry_done  = replay_take & replay_alloc_q;
     assign replay_gate = replay_load;
 
     always_comb begin
@@ -174,6 +195,7 @@ module rqc_evict_fill #(
         replay_bank_oh <= picked_bank_oh;
         replay_set_oh  <= {WAYS{picked_set_oh}};
         replay_oh_q    <= pick_oh;
+        replay_alloc_q <= |(pick_oh & ~entry_alloc_q);
     end
 
     always_ff @(posedge clk) begin
@@ -188,18 +210,25 @@ module rqc_evict_fill #(
     always_ff @(posedge clk) begin
         for (int i = 0; i < 32; i++) begin
             if (reset) begin
-                entry_valid_q[i]  <= 1'b0;
-                entry_ready_q[i]  <= 1'b0;
-                entry_head_q[i]   <= 1'b0;
-                entry_tail_q[i]   <= 1'b0;
-                entry_issued_q[i] <= 1'b0;
+                entry_valid_q[i]   <= 1'b0;
+                entry_ready_q[i]   <= 1'b0;
+                entry_head_q[i]    <= 1'b0;
+                entry_tail_q[i]    <= 1'b0;
+                entry_issued_q[i]  <= 1'b0;
+                entry_alloc_q[i]   <= 1'b0;
+                entry_blocked_q[i] <= 1'b0;
             end else begin
+                if (!(|retry_open)) begin
+                    entry_blocked_q[i] <= 1'b0;
+                end
                 if (enqueue && free_oh[i]) begin
-                    entry_valid_q[i]  <= 1'b1;
-                    entry_ready_q[i]  <= enqueue_ready;
-                    entry_head_q[i]   <= ~queue_match;
-                    entry_tail_q[i]   <= 1'b1;
-                    entry_issued_q[i] <= 1'b0;
+                    entry_valid_q[i]   <= 1'b1;
+                    entry_ready_q[i]   <= enqueue_ready;
+                    entry_head_q[i]    <= ~queue_match;
+                    entry_tail_q[i]    <= 1'b1;
+                    entry_issued_q[i]  <= 1'b0;
+                    entry_alloc_q[i]   <= queue_match | enqueue_alloc;
+                    entry_blocked_q[i] <= 1'b0;
                 end
                 if (enqueue && same_handle[i] && entry_tail_q[i]) begin
                     entry_tail_q[i] <= 1'b0;
@@ -210,13 +239,28 @@ module rqc_evict_fill #(
                 if (replay_load && pick_oh[i]) begin
                     entry_issued_q[i] <= 1'b1;
                 end
-                if (replay_take && replay_oh_q[i]) begin
+                if (replay_done && replay_oh_q[i]) begin
                     entry_valid_q[i] <= 1'b0;
                 end
-                if (replay_take && !replay_last && replay_next == 5'(i)) begin
+                if (replay_done && !replay_last && replay_next == 5'(i)) begin
                     entry_head_q[i] <= 1'b1;
                 end
+                if (retry_done && replay_oh_q[i]) begin
+                    entry_issued_q[i]  <= 1'b0;
+                    entry_alloc_q[i]   <= fill_alloc;
+                    entry_blocked_q[i] <= ~fill_alloc;
+                end
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            retry_wait_q <= 3'd0;
+        end else if (retry_done && !fill_alloc) begin
+            retry_wait_q <= 3'd7;
+        end else if (retry_wait_q != 3'd0) begin
+            retry_wait_q <= retry_wait_q - 3'd1;
         end
     end
 
@@ -238,6 +282,8 @@ module rqc_evict_fill #(
     logic [2:0]             victim_alloc_q;
     logic [2:0]             victim_send_q;
     logic                   victim_beat_q;
+    logic                   last_beat_q;
+    logic [10:0]            last_beat_handle_q;
     logic [2:0]             victim_same;
     logic [10:0]            send_handle;
     logic [511:0]           send_data;
@@ -249,7 +295,9 @@ module rqc_evict_fill #(
         end
     end
 
-    assign victim_match = |victim_same;
+    // A victim's buffer is freed when its stack beat enters the request register, but its
+    // handle stays in transit until memory takes that beat, so the handle is kept for the match
+    assign victim_match = (|victim_same) | (last_beat_q & (last_beat_handle_q == s0_handle));
     assign victim_index = {victim_alloc_q[2], victim_alloc_q[1]};
     assign victim_space = ~(|(victim_valid_q & victim_alloc_q));
     assign send_ready   = |(victim_valid_q & victim_loaded_q & victim_send_q);
@@ -311,7 +359,7 @@ module rqc_evict_fill #(
 
     always_ff @(posedge clk) begin
         if (fill_alloc) begin
-            fill_list_handle_q[fill_write_q[2:0]] <= s0_handle;
+            fill_list_handle_q[fill_write_q[2:0]] <= fill_alloc_handle;
             fill_list_way_q[fill_write_q[2:0]]    <= fill_alloc_way;
         end
     end
@@ -337,7 +385,8 @@ module rqc_evict_fill #(
     );
 
     always_ff @(posedge req_data_clk) begin
-        mem_req_data_q <= victim_beat_q ? send_data[511:256] : send_data[255:0];
+        mem_req_data_q     <= victim_beat_q ? send_data[511:256] : send_data[255:0];
+        last_beat_handle_q <= send_handle;
     end
 
     always_ff @(posedge clk) begin
@@ -357,6 +406,7 @@ module rqc_evict_fill #(
             victim_alloc_q  <= 3'b001;
             victim_send_q   <= 3'b001;
             victim_beat_q   <= 1'b0;
+            last_beat_q     <= 1'b0;
             fill_write_q    <= 4'd0;
             fill_issue_q    <= 4'd0;
         end else begin
@@ -364,6 +414,9 @@ module rqc_evict_fill #(
                 mem_req_valid_q <= send_ready | read_ready;
             end
             victim_valid_q  <= (victim_valid_q | ({3{victim_alloc}} & victim_alloc_q)) & ~({3{send_write & victim_beat_q}} & victim_send_q);
+            if (req_load) begin
+                last_beat_q <= send_write & victim_beat_q;
+            end
             victim_loaded_q <= (victim_loaded_q & ~({3{victim_alloc}} & victim_alloc_q)) | victim_gate;
             if (victim_alloc) begin
                 victim_alloc_q <= {victim_alloc_q[1:0], victim_alloc_q[2]};

@@ -23,6 +23,7 @@ module rqc_tag #(
 
     // replayed step
     input  logic                  replay_valid,
+    input  logic                  replay_alloc,
     input  logic                  replay_commit,
     input  logic [10:0]           replay_handle,
     input  logic [3:0]            replay_bank_oh,
@@ -321,13 +322,14 @@ module rqc_tag #(
                 end
             end
             default: begin
+                // A miss that finds no way, fill slot or victim buffer is queued without a way
+                // instead of holding S1, because steps to other handles must not wait behind
+                // it. Its oldest entry comes back later as a replay with replay_alloc set.
                 if (s0_queued) begin
                     queue = 1'b1;
                 end else if (!resident) begin
-                    if (!can_alloc || !fill_space || (need_evict && !victim_space)) begin
-                        stall = 1'b1;
-                    end else begin
-                        queue      = 1'b1;
+                    queue = 1'b1;
+                    if (can_alloc && fill_space && (victim_space || !need_evict)) begin
                         alloc_fill = 1'b1;
                         evict      = need_evict;
                     end
@@ -543,7 +545,7 @@ module rqc_tag #(
                 en_sp[b]     = step_full;
                 en_abort[b]  = step_full | set_abort;
                 en_count[b]  = step_full | read_link;
-                en_hold[b]   = step_full | (replay_valid & replay_last);
+                en_hold[b]   = step_full | (replay_valid & ~replay_alloc & replay_last);
                 en_commit[b] = step_full | read_commit;
             end
         end
@@ -596,6 +598,13 @@ module rqc_tag #(
                     end
                 end
             end
+        end
+    end
+
+    // A retried head never hits, because only its own fill brings its handle in
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            assert (!(replay_valid && replay_alloc && resident));
         end
     end
 
