@@ -21,7 +21,7 @@ SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard constraints/*.sdc
 EQCHECK_BUDGET_S ?= 3600
 EQCHECK_RUN = GATESYN=$(SYNTH) EQCHECK=$(EQCHECK) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) tools/eqcheck/run.sh
 
-.PHONY: synth eqcheck eqcheck-synth test-eqcheck
+.PHONY: synth equivalence equivalence-synth test-equivalence
 
 synth: build/synth/rqc.v
 
@@ -41,24 +41,24 @@ build/synth/rqc.v: build/synth/inputs.sha256
 	@cat build/synth/summary.txt
 
 # The placed netlist, scan stitched, against the RTL
-eqcheck: build/pnr/3_place.v build/synth/rqc.v
+equivalence: build/pnr/3_place.v build/synth/rqc.v
 	@$(EQCHECK_RUN) build/pnr/3_place.v build/synth/stages $(WAYS) build/eqcheck/place -- $(SYNTH_LIBS)
 
 # The synthesized netlist against the RTL
-eqcheck-synth: build/synth/rqc.v
+equivalence-synth: build/synth/rqc.v
 	@$(EQCHECK_RUN) build/synth/rqc.v build/synth/stages $(WAYS) build/eqcheck/synth -- $(SYNTH_LIBS)
 
 # One inverter of the synthesized netlist turned into a buffer must be found
 # (exit 1). Any other exit, a pass included, fails the test.
-test-eqcheck: build/synth/rqc.v
+test-equivalence: build/synth/rqc.v
 	@mkdir -p build/eqcheck; status=0; \
 	$(EQCHECK_RUN) build/synth/rqc.v build/synth/stages $(WAYS) build/eqcheck/flipped_gate --flip-gate -- $(SYNTH_LIBS) \
 	    > build/eqcheck/flipped_gate.log 2>&1 || status=$$?; \
 	tail -n 5 build/eqcheck/flipped_gate.log; \
 	if [ $$status -eq 1 ]; then \
-	    echo "test-eqcheck: the changed gate was found (exit 1), as expected"; \
+	    echo "test-equivalence: the changed gate was found (exit 1), as expected"; \
 	else \
-	    echo "test-eqcheck: FAILED, expected exit 1 from the check, got $$status"; exit 1; \
+	    echo "test-equivalence: FAILED, expected exit 1 from the check, got $$status"; exit 1; \
 	fi
 
 FORCE:

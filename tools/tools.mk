@@ -16,3 +16,8 @@ SYNTH_THREADS = 8
 PNR_RUN = $(PNR) -no_splash -threads $(PNR_THREADS) -exit
 PNR_VERSION = $(PNR) -version
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit
+
+# Open tools for the GDS, its picture and sign-off
+KLAYOUT = klayout
+KLAYOUT_RUN = QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz
+SIGNOFF = signoff
