@@ -68,7 +68,7 @@ picture: $(PNR_DIR)/3_place.def
 	@ls -l doc/images/rqc_placed.png
 
 ci-flow: place
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) check-floorplan
 
 # Each bad input in tests/cases/flow must stop the check that it is made for
@@ -98,3 +98,85 @@ test-check-floorplan: $(PNR_DIR)/3_place.def
 	else \
 	    tail -n 5 $(PNR_DIR)/flipped_macro.log; echo "0 passed, 1 failed"; exit 1; \
 	fi
+
+# Clock tree, routing, ECO and the final database; GDS, hand-off views and sign-off
+
+BACKEND_COMMON = $(FLOW_COMMON) flow/corners.tcl scripts/clock_report.tcl
+CTS_INPUTS = $(BACKEND_COMMON) flow/cts.tcl $(PNR_DIR)/3_place.key
+ROUTE_INPUTS = $(BACKEND_COMMON) flow/route.tcl $(PNR_DIR)/4_cts.key
+ECO_INPUTS = $(BACKEND_COMMON) flow/eco.tcl $(PNR_DIR)/5_route.key
+FINAL_INPUTS = $(BACKEND_COMMON) flow/finish.tcl $(PNR_DIR)/5_eco.key
+GDS_INPUTS = flow/merge_gds.py flow/layout_picture.py $(PNR_DIR)/6_final.key
+VIEWS_DIR = build/views
+VIEWS_INPUTS = $(BACKEND_COMMON) flow/views.tcl $(PNR_DIR)/6_final.key
+SIGNOFF_OUT = build/signoff/rqc
+
+# A step outside the layout database, run again when the hash of its inputs changes:
+# name, inputs, output that must exist, command
+define run_step
+	@mkdir -p $(PNR_REPORTS)
+	@key=$$({ echo '$(4)'; cat $(2); } | sha256sum | cut -d' ' -f1); \
+	if [ -f $(PNR_DIR)/$(1).key ] && [ "$$(cat $(PNR_DIR)/$(1).key)" = "$$key" ] && [ -f $(3) ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(PNR_DIR)/$(1).key; \
+	    echo "$(1): running"; \
+	    start=$$(date +%s); \
+	    if $(4) > $(PNR_DIR)/$(1).log 2>&1 && [ -f $(3) ]; then \
+	        echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	        echo $$key > $(PNR_DIR)/$(1).key; \
+	    else \
+	        tail -n 30 $(PNR_DIR)/$(1).log; echo "$(1): FAILED, see $(PNR_DIR)/$(1).log"; exit 1; \
+	    fi; \
+	fi
+endef
+
+.PHONY: cts route eco final gds views signoff
+
+cts: place
+	$(call run_stage,4_cts,$(CTS_INPUTS),flow/cts.tcl)
+	@cat $(PNR_REPORTS)/4_cts.rpt
+
+route: cts
+	$(call run_stage,5_route,$(ROUTE_INPUTS),flow/route.tcl)
+	@cat $(PNR_REPORTS)/5_route.rpt
+
+eco: route
+	$(call run_stage,5_eco,$(ECO_INPUTS),flow/eco.tcl)
+	@cat $(PNR_REPORTS)/5_eco.rpt
+
+final: eco
+	$(call run_stage,6_final,$(FINAL_INPUTS),flow/finish.tcl)
+	@cat $(PNR_REPORTS)/6_final.rpt
+
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: final ;
+
+gds: final
+	$(call run_step,6_gds,$(GDS_INPUTS),$(PNR_DIR)/6_final.gds,$(KLAYOUT_RUN) -r flow/merge_gds.py \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd def_file=$(PNR_DIR)/6_final.def -rd gds=$(PNR_DIR)/6_final.gds)
+	$(call run_step,6_picture,$(GDS_INPUTS),doc/images/rqc_layout.png,$(KLAYOUT_RUN) -r flow/layout_picture.py \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd def_file=$(PNR_DIR)/6_final.def -rd png=doc/images/rqc_layout.png)
+	@ls -l $(PNR_DIR)/6_final.gds doc/images/rqc_layout.png
+
+# Timing views are written one corner a session, since a session with several corners
+# gives every view the slow corner's clock-to-output
+VIEWS_RUN = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl
+
+views: final
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_step,7_views_slow,$(VIEWS_INPUTS),$(VIEWS_DIR)/rqc_slow.lib,VIEW_CORNER=slow $(VIEWS_RUN))
+	$(call run_step,7_views_typical,$(VIEWS_INPUTS),$(VIEWS_DIR)/rqc_typical.lib,VIEW_CORNER=typical $(VIEWS_RUN))
+	$(call run_step,7_views_fast,$(VIEWS_INPUTS),$(VIEWS_DIR)/rqc_fast.lib,VIEW_CORNER=fast $(VIEWS_RUN))
+	@ls -l $(VIEWS_DIR)
+
+# The whole sign-off, then the scan shift and reset checks on the final netlist. Every
+# part runs, and the target fails if any of them failed.
+signoff: gds
+	@status=0; \
+	$(SIGNOFF) run signoff/rqc.toml --out $(SIGNOFF_OUT) > $(PNR_DIR)/signoff.log 2>&1 || status=1; \
+	grep -E '^(FAIL|OPEN|ERROR|SIGNOFF)|: FAIL' $(PNR_DIR)/signoff.log | tail -n 60; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(PNR_DIR)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck-rtl || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see $(PNR_DIR)/signoff.log and $(SIGNOFF_OUT)"; fi; \
+	exit $$status

@@ -37,7 +37,7 @@ step flow make ci-flow
 signoff_step early signoff/rqc.toml --early build/pnr/3_place.def --out build/signoff/ci_early
 step flow-checks make test-flow-checks
 step floorplan-check-case make test-check-floorplan
-step eqcheck-case make test-eqcheck
+step equivalence-case make test-equivalence
 step scan-sim make scan-sim
 step scan-sim-case make test-scan-sim
 step xcheck make xcheck-rtl xcheck-netlist
