@@ -140,10 +140,33 @@ abort      the way is freed; ok              abort pending is set;  not resident
 =========  ================================  =====================  ===========================================
 
 A busy step has no effect. An init to a resident, unpinned handle also clears
-abort pending. An init that finds its handle absent takes an invalid way of the
-set if there is one, and otherwise evicts a valid way with a count of zero and
-no step in flight or queued; which such way is evicted is free. If an eviction
-is needed and no victim buffer is free, the init waits; it is not busy.
+abort pending. An init that finds its handle absent takes the lowest-numbered
+invalid way of the set if there is one. Otherwise it evicts a valid way with a
+count of zero and no step in flight or queued, chosen as below. If an
+eviction is needed and no victim buffer is free, the init waits; it is not
+busy. A proceed or commit miss takes its way for the fill by the same rule.
+
+Victim choice
+-------------
+
+Each set keeps ``WAYS`` - 1 pseudo-LRU bits, cleared by a core reset. A step
+touches a way when it is resolved on a resident handle (whatever its status),
+when an init writes the way, and when a miss takes the way for a fill.
+Updates and replays that only wait do not touch.
+
+=========  ==========================================  ===========================================
+WAYS       touching way w                              victim
+=========  ==========================================  ===========================================
+3          w = 0: bit 0 set. w = 1: bit 0 cleared,     bit 0 clear: way 0. Bit 0 set: way 2 if
+           bit 1 set. w = 2: bits 0 and 1 cleared      bit 1 is set, else way 1
+4          w = 0: bits 0 and 1 set. w = 1: bit 0 set,  bit 0 set: way 3 if bit 2 is set, else
+           bit 1 cleared. w = 2: bit 0 cleared, bit 2  way 2. Bit 0 clear: way 1 if bit 1 is set,
+           set. w = 3: bits 0 and 2 cleared            else way 0
+=========  ==========================================  ===========================================
+
+If the way so chosen may not be evicted, the victim is the lowest-numbered way
+that may. For example, with three ways filled by inits in the order way 0,
+way 1, way 2, both bits are clear, so the next init to that set evicts way 0.
 
 Init and abort never read memory and never join the replay queue. A queued
 proceed or commit waits until its context has been read back into a way. All
