@@ -39,6 +39,14 @@ define run_stage
 	fi
 endef
 
+# Protocol models, outside CI (needs the Debian package rumur)
+.PHONY: model model-variants
+model:
+	$(MAKE) -C model
+
+model-variants:
+	$(MAKE) -C model variants
+
 # Everything that continuous integration runs; see scripts/ci.sh
 .PHONY: ci
 ci:

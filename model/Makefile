@@ -1,0 +1,60 @@
+# Murphi models of the step protocol and the bank pipeline (make model)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD ?= ../build/model
+THREADS ?= 8
+LIMIT ?= 300
+RUMUR ?= rumur
+CC ?= cc
+CFLAGS := -std=c11 -O2 -mcx16
+
+# The pipeline's states are permuted cheaply enough to canonicalize exactly;
+# the message model runs faster with the default heuristic.
+messages_SYMMETRY := heuristic
+pipeline_SYMMETRY := exhaustive
+
+MODELS := messages pipeline
+
+# Each variant breaks one rule and must stop on the check named here.
+VARIANTS := messages.1 messages.2 messages.3 pipeline.1 pipeline.2 pipeline.3
+messages.1_CHECK := context evicted before its queued steps replayed
+messages.2_CHECK := fill read overtakes the eviction's writes
+messages.3_CHECK := status of a step leaves ahead of an earlier step of its handle
+pipeline.1_CHECK := commit write has no read data
+pipeline.2_CHECK := read returns a context other than the last one written
+pipeline.3_CHECK := read returns a context other than the last one written
+
+.PHONY: all variants clean $(MODELS) $(VARIANTS)
+
+all: $(MODELS)
+
+$(BUILD):
+	mkdir -p $@
+
+# model.m -> C -> verifier; a run past LIMIT seconds is a failure
+$(MODELS): %: | $(BUILD)
+	$(RUMUR) --threads $(THREADS) --symmetry-reduction $($*_SYMMETRY) --output $(BUILD)/$*.c $*.m
+	$(CC) $(CFLAGS) -o $(BUILD)/$* $(BUILD)/$*.c -lpthread
+	/usr/bin/time -f "$*: %e s" timeout $(LIMIT) $(BUILD)/$* > $(BUILD)/$*.log 2>&1 \
+	  || { grep -E "error|Assertion|Invariant|Deadlock|cover" $(BUILD)/$*.log | head -20; \
+	       echo "$*: failed, or ran past $(LIMIT) s"; exit 1; }
+	grep -E "No error found|states, " $(BUILD)/$*.log
+	tail -1 $(BUILD)/$*.log
+
+variants: $(VARIANTS)
+
+# a variant passes only when its verifier stops on the expected check
+$(VARIANTS): | $(BUILD)
+	sed 's/^  VARIANT: 0;/  VARIANT: $(subst .,,$(suffix $@));/' $(basename $@).m > $(BUILD)/$@.m
+	grep -q "VARIANT: $(subst .,,$(suffix $@));" $(BUILD)/$@.m
+	$(RUMUR) --threads $(THREADS) --symmetry-reduction $($(basename $@)_SYMMETRY) \
+	  --output $(BUILD)/$@.c $(BUILD)/$@.m
+	$(CC) $(CFLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
+	timeout $(LIMIT) $(BUILD)/$@ > $(BUILD)/$@.log 2>&1; test $$? -eq 1
+	grep -F "$($@_CHECK)" $(BUILD)/$@.log
+	grep -E "states, " $(BUILD)/$@.log
+
+clean:
+	rm -rf $(BUILD)

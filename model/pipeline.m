@@ -1,0 +1,965 @@
+-- Bank pipeline S0 to S3 of one set of one bank, one rule firing per clock cycle
+
+const
+  WAYS: 2;
+  HANDLES: 3;
+  SLOTS: 2;
+  -- 0 as specified, 1 commit write in slot t+1, 2 write data selected by
+  -- which requesters are present alone, 3 victim read of a fill granted with
+  -- slot t+1 already reserved
+  VARIANT: 0;
+
+type
+  handle_t: scalarset(HANDLES);
+  way_t: scalarset(WAYS);
+  bit_t: 0..1;
+  slot_t: 0..SLOTS-1;
+  depth_t: 0..SLOTS;
+  ahead_t: 0..2;
+  skid_t: 0..1;
+  skid_count_t: 0..2;
+  rmw_t: 0..4;
+  op_t: enum { INIT, PROCEED, COMMIT, ABORT };
+  status_t: enum { OK, SENT, DONE, BUSY };
+  use_t: enum { R_SEND, R_DONE, R_COMMIT, R_VICTIM };
+  reserve_t: enum { V_NONE, V_COMMIT, V_INIT, V_FILL };
+  fill_t: enum { F_IDLE, F_ASK, F_WAIT, F_DATA };
+  source_t: enum { G_NONE, G_RESERVED, G_UPDATE, G_FILL, G_STEP };
+
+  -- stack row contents: hit 1 stands for +infinity, sp 1 for nodes left
+  context_t: record
+    hit: bit_t;
+    sp: bit_t;
+  end;
+
+  tag_rec: record
+    valid: boolean;
+    tag: handle_t;
+    sp: bit_t;
+    pinned: boolean;
+    abort_pending: boolean;
+    hold: boolean;
+    rmw: rmw_t;
+  end;
+
+  step_rec: record
+    op: op_t;
+    handle: handle_t;
+    hit: bit_t;
+    queued: boolean;
+  end;
+
+  -- S2 request and write-data registers
+  bank_rec: record
+    read: boolean;
+    write: boolean;
+    way: way_t;
+    data: context_t;
+    use: use_t;
+    handle: handle_t;
+    want: context_t;
+  end;
+
+  -- macro output, then the S3 register
+  read_rec: record
+    valid: boolean;
+    use: use_t;
+    way: way_t;
+    handle: handle_t;
+    want: context_t;
+    data: context_t;
+  end;
+
+  reserve_rec: record
+    kind: reserve_t;
+    way: way_t;
+    hit: bit_t;
+  end;
+
+  reserve_list: array [ahead_t] of reserve_rec;
+
+  victim_rec: record
+    valid: boolean;
+    ready: boolean;
+    handle: handle_t;
+    data: context_t;
+    beats: bit_t;
+  end;
+
+  fill_rec: record
+    state: fill_t;
+    handle: handle_t;
+    data: context_t;
+  end;
+
+  link_rec: record
+    valid: boolean;
+    ready: boolean;
+    handle: handle_t;
+    way: way_t;
+    hit: bit_t;
+  end;
+
+  update_rec: record
+    handle: handle_t;
+    way: way_t;
+    hit: bit_t;
+    sp: bit_t;
+  end;
+
+  owner_rec: record
+    owned: boolean;
+    handle: handle_t;
+    hit: bit_t;
+  end;
+
+  step_in: record
+    valid: boolean;
+    op: op_t;
+    handle: handle_t;
+    hit: bit_t;
+  end;
+
+  update_in: record
+    valid: boolean;
+    way: way_t;
+    sp: bit_t;
+  end;
+
+var
+  tags: array [way_t] of tag_rec;
+  rows: array [way_t] of context_t;
+  steps: array [slot_t] of step_rec;
+  depth: depth_t;
+  reserve: reserve_list;
+  bank: bank_rec;
+  macro: read_rec;
+  output: read_rec;
+  priority: boolean;
+  victim: victim_rec;
+  fill: fill_rec;
+  memory: array [handle_t] of context_t;
+  link: link_rec;
+  skid: array [skid_t] of update_rec;
+  skid_count: skid_count_t;
+  unit: array [way_t] of owner_rec;
+  live: array [handle_t] of boolean;
+  expect: array [handle_t] of context_t;
+
+-- lookups
+
+function resident(h: handle_t): boolean;
+begin
+  return exists w: way_t do tags[w].valid & tags[w].tag = h endexists;
+end;
+
+function in_transit(h: handle_t): boolean;
+begin
+  return (victim.valid & victim.handle = h) | (fill.state != F_IDLE & fill.handle = h);
+end;
+
+function has_queued(h: handle_t): boolean;
+begin
+  return exists i: slot_t do i < depth & steps[i].queued & steps[i].handle = h endexists;
+end;
+
+function older_step(i: slot_t; h: handle_t): boolean;
+begin
+  return exists j: slot_t do j < i & steps[j].handle = h endexists;
+end;
+
+function abort_waiting(h: handle_t): boolean;
+begin
+  return exists i: slot_t do i < depth & steps[i].op = ABORT & steps[i].handle = h endexists;
+end;
+
+function held(h: handle_t): boolean;
+begin
+  return exists w: way_t do tags[w].valid & tags[w].tag = h & tags[w].rmw > 0 endexists;
+end;
+
+function victim_ok(w: way_t): boolean;
+begin
+  return tags[w].valid & !tags[w].pinned & !tags[w].hold & tags[w].rmw = 0;
+end;
+
+function any_free(): boolean;
+begin
+  return exists w: way_t do !tags[w].valid endexists;
+end;
+
+function any_victim(): boolean;
+begin
+  return exists w: way_t do victim_ok(w) endexists;
+end;
+
+-- a victim read needs a free victim buffer and a free slot t+1 for the write
+function fill_ready(reserved_next: boolean): boolean;
+begin
+  return fill.state = F_DATA
+         & (any_free() | (any_victim() & !victim.valid & (VARIANT = 3 | !reserved_next)));
+end;
+
+function replayable(i: slot_t): boolean;
+begin
+  return i < depth & steps[i].queued & resident(steps[i].handle) & !older_step(i, steps[i].handle);
+end;
+
+function fresh(): context_t;
+var c: context_t;
+begin
+  c.hit := 1;
+  c.sp := 1;
+  return c;
+end;
+
+function lower(a: bit_t; b: bit_t): bit_t;
+begin
+  if a < b then
+    return a;
+  end;
+  return b;
+end;
+
+-- bookkeeping
+
+procedure clear_bank();
+begin
+  bank.read := false;
+  bank.write := false;
+  undefine bank.way;
+  undefine bank.data;
+  undefine bank.use;
+  undefine bank.handle;
+  undefine bank.want;
+end;
+
+procedure clear_read(var r: read_rec);
+begin
+  r.valid := false;
+  undefine r.use;
+  undefine r.way;
+  undefine r.handle;
+  undefine r.want;
+  undefine r.data;
+end;
+
+procedure clear_reserve(var r: reserve_rec);
+begin
+  r.kind := V_NONE;
+  undefine r.way;
+  undefine r.hit;
+end;
+
+procedure free_tag(w: way_t);
+begin
+  tags[w].valid := false;
+  undefine tags[w].tag;
+  undefine tags[w].sp;
+  undefine tags[w].pinned;
+  undefine tags[w].abort_pending;
+  undefine tags[w].hold;
+  tags[w].rmw := 0;
+end;
+
+-- the memory copy of a resident handle is stale and is rewritten before any read
+procedure set_tag(w: way_t; h: handle_t; sp: bit_t; hold: boolean);
+begin
+  undefine memory[h];
+  tags[w].valid := true;
+  tags[w].tag := h;
+  tags[w].sp := sp;
+  tags[w].pinned := false;
+  tags[w].abort_pending := false;
+  tags[w].hold := hold;
+  tags[w].rmw := 0;
+end;
+
+procedure forget(h: handle_t);
+begin
+  live[h] := false;
+  undefine expect[h];
+  if !in_transit(h) then
+    undefine memory[h];
+  end;
+end;
+
+procedure answer(i: slot_t; status: status_t);
+var h: handle_t;
+begin
+  h := steps[i].handle;
+  if status != BUSY then
+    assert !older_step(i, h) "status of a step leaves ahead of an earlier step of its handle";
+  end;
+  if status = OK & steps[i].op = INIT then
+    live[h] := true;
+    expect[h] := fresh();
+  end;
+  if status = OK & steps[i].op = ABORT then
+    forget(h);
+  end;
+  for j: slot_t do
+    if j >= i & j + 1 < depth then
+      steps[j] := steps[j + 1];
+    end;
+  end;
+  undefine steps[depth - 1];
+  depth := depth - 1;
+end;
+
+procedure release_hold(h: handle_t);
+begin
+  if !has_queued(h) then
+    for w: way_t do
+      if tags[w].valid & tags[w].tag = h then
+        tags[w].hold := false;
+      end;
+    end;
+  end;
+end;
+
+procedure request_read(w: way_t; use: use_t; h: handle_t; want: context_t);
+begin
+  bank.read := true;
+  bank.way := w;
+  bank.use := use;
+  bank.handle := h;
+  bank.want := want;
+end;
+
+procedure request_write(w: way_t; data: context_t);
+begin
+  bank.write := true;
+  bank.way := w;
+  bank.data := data;
+end;
+
+procedure start_eviction(w: way_t);
+begin
+  assert !tags[w].pinned "pinned context chosen as victim";
+  assert !has_queued(tags[w].tag) "context evicted before its queued steps replayed";
+  victim.valid := true;
+  victim.ready := false;
+  victim.handle := tags[w].tag;
+  undefine victim.data;
+  victim.beats := 0;
+  request_read(w, R_VICTIM, tags[w].tag, expect[tags[w].tag]);
+end;
+
+-- one step in S1, which stays for the next cycle when it does nothing here
+
+procedure run_step(i: slot_t; reserved_next: boolean; link_busy: boolean;
+                   var next_reserve: reserve_list);
+var h: handle_t;
+var w: way_t;
+var replay: boolean;
+var taken: boolean;
+begin
+  h := steps[i].handle;
+  replay := steps[i].queued;
+
+  if held(h) then
+    return;
+  end;
+
+  if resident(h) & (replay | !has_queued(h)) then
+    for v: way_t do
+      if tags[v].valid & tags[v].tag = h then
+        w := v;
+      end;
+    end;
+    switch steps[i].op
+    case INIT:
+      if tags[w].pinned then
+        answer(i, BUSY);
+      else
+        request_write(w, fresh());
+        tags[w].sp := 1;
+        tags[w].abort_pending := false;
+        answer(i, OK);
+      end;
+    case PROCEED:
+      if tags[w].pinned then
+        answer(i, BUSY);
+      elsif tags[w].sp = 0 then
+        request_read(w, R_DONE, h, expect[h]);
+        answer(i, DONE);
+      elsif !link_busy then
+        link.valid := true;
+        link.ready := false;
+        link.handle := h;
+        link.way := w;
+        request_read(w, R_SEND, h, expect[h]);
+        tags[w].pinned := true;
+        answer(i, SENT);
+      end;
+    case COMMIT:
+      if tags[w].pinned then
+        answer(i, BUSY);
+      elsif VARIANT = 1 & reserved_next then
+        -- t+1 is taken by another reservation
+      else
+        request_read(w, R_COMMIT, h, expect[h]);
+        if VARIANT = 1 then
+          next_reserve[0].kind := V_COMMIT;
+          next_reserve[0].way := w;
+          next_reserve[0].hit := steps[i].hit;
+          tags[w].rmw := 2;
+        else
+          next_reserve[2].kind := V_COMMIT;
+          next_reserve[2].way := w;
+          next_reserve[2].hit := steps[i].hit;
+          tags[w].rmw := 4;
+        end;
+        expect[h].hit := lower(steps[i].hit, expect[h].hit);
+        answer(i, OK);
+      end;
+    case ABORT:
+      if tags[w].pinned then
+        tags[w].abort_pending := true;
+      else
+        free_tag(w);
+      end;
+      answer(i, OK);
+    end;
+    if replay then
+      release_hold(h);
+    end;
+
+  elsif steps[i].op = PROCEED | steps[i].op = COMMIT then
+    steps[i].queued := true;
+
+  elsif steps[i].op = ABORT then
+    if resident(h) | in_transit(h) | has_queued(h) then
+      answer(i, BUSY);
+    else
+      answer(i, OK);
+    end;
+
+  elsif in_transit(h) | has_queued(h) then
+    answer(i, BUSY);
+
+  elsif any_free() then
+    taken := false;
+    for v: way_t do
+      if !taken & !tags[v].valid then
+        set_tag(v, h, 1, false);
+        request_write(v, fresh());
+        taken := true;
+      end;
+    end;
+    answer(i, OK);
+
+  elsif any_victim() then
+    -- an evicting init needs a free victim buffer and a free slot t+1
+    if !victim.valid & !reserved_next then
+      taken := false;
+      for v: way_t do
+        if !taken & victim_ok(v) then
+          start_eviction(v);
+          set_tag(v, h, 1, false);
+          next_reserve[0].kind := V_INIT;
+          next_reserve[0].way := v;
+          taken := true;
+        end;
+      end;
+      answer(i, OK);
+    end;
+
+  else
+    answer(i, BUSY);
+  end;
+end;
+
+-- write data of each requester
+
+function step_data(): context_t;
+begin
+  return fresh();
+end;
+
+function update_data(): context_t;
+var c: context_t;
+begin
+  c.hit := skid[0].hit;
+  c.sp := skid[0].sp;
+  return c;
+end;
+
+-- one clock cycle
+
+procedure clock(step: step_in; offer: update_in; context_ready: boolean; aging: boolean);
+var next_reserve: reserve_list;
+var current: bank_rec;
+var next_macro: read_rec;
+var link_busy: boolean;
+var link_ready: boolean;
+var skid_start: skid_count_t;
+var response_due: boolean;
+var reserved_next: boolean;
+var step_slot: depth_t;
+var source: source_t;
+var selected: source_t;
+var data: context_t;
+var merged: context_t;
+var w: way_t;
+var h: handle_t;
+var taken: boolean;
+begin
+  current := bank;
+  link_busy := link.valid;
+  link_ready := link.ready;
+  skid_start := skid_count;
+  response_due := fill.state = F_WAIT;
+  reserved_next := reserve[1].kind != V_NONE;
+
+  for k: ahead_t do
+    if k < 2 then
+      next_reserve[k] := reserve[k + 1];
+    else
+      clear_reserve(next_reserve[k]);
+    end;
+  end;
+
+  -- S4: the S3 register feeds the link buffer and the victim buffer
+  if output.valid then
+    assert output.data = output.want | isundefined(output.want.hit)
+      "read returns a context other than the last one written";
+    switch output.use
+    case R_SEND:
+      assert link.valid & !link.ready & link.way = output.way "context read with no link slot";
+      link.ready := true;
+      link.hit := output.data.hit;
+    case R_VICTIM:
+      assert victim.valid & !victim.ready "victim read with no victim buffer";
+      victim.data := output.data;
+      victim.ready := true;
+    else
+    end;
+  end;
+
+  -- S1: grant in the order reserved slot, update, fill, step, with the
+  -- step ahead of the update when the priority flop is set
+  step_slot := SLOTS;
+  for i: slot_t do
+    if step_slot = SLOTS & replayable(i) then
+      step_slot := i;
+    end;
+  end;
+  for i: slot_t do
+    if step_slot = SLOTS & i < depth & !steps[i].queued then
+      step_slot := i;
+    end;
+  end;
+
+  source := G_NONE;
+  if reserve[0].kind != V_NONE then
+    source := G_RESERVED;
+  elsif priority & step_slot < SLOTS then
+    source := G_STEP;
+  elsif skid_start > 0 then
+    source := G_UPDATE;
+  elsif fill_ready(reserved_next) then
+    source := G_FILL;
+  elsif step_slot < SLOTS then
+    source := G_STEP;
+  end;
+
+  selected := source;
+  if VARIANT = 2 then
+    if skid_start > 0 then
+      selected := G_UPDATE;
+    elsif fill_ready(reserved_next) then
+      selected := G_FILL;
+    elsif step_slot < SLOTS then
+      selected := G_STEP;
+    end;
+  end;
+
+  switch selected
+  case G_RESERVED:
+    switch reserve[0].kind
+    case V_COMMIT:
+      assert output.valid & output.use = R_COMMIT & output.way = reserve[0].way
+        "commit write has no read data";
+      merged := output.data;
+      merged.hit := lower(output.data.hit, reserve[0].hit);
+      data := merged;
+    case V_INIT:
+      data := fresh();
+    case V_FILL:
+      data := fill.data;
+    end;
+  case G_UPDATE:
+    data := update_data();
+  case G_FILL:
+    data := fill.data;
+  case G_STEP:
+    data := step_data();
+  else
+    undefine data;
+  end;
+
+  clear_bank();
+  switch source
+  case G_RESERVED:
+    request_write(reserve[0].way, data);
+    if reserve[0].kind = V_FILL then
+      fill.state := F_IDLE;
+      undefine fill.handle;
+      undefine fill.data;
+    end;
+
+  case G_UPDATE:
+    w := skid[0].way;
+    h := skid[0].handle;
+    if !(tags[w].valid & tags[w].tag = h & tags[w].pinned) then
+      error "update for a way that does not hold a pinned context of its handle";
+    end;
+    request_write(w, data);
+    tags[w].sp := skid[0].sp;
+    if live[h] then
+      expect[h].sp := skid[0].sp;
+    end;
+    tags[w].pinned := false;
+    if tags[w].abort_pending then
+      free_tag(w);
+    end;
+    if skid_count = 2 then
+      skid[0] := skid[1];
+    else
+      undefine skid[0];
+    end;
+    undefine skid[1];
+    skid_count := skid_count - 1;
+
+  case G_FILL:
+    h := fill.handle;
+    assert fill.data = expect[h] "fill returns a context other than the last one written";
+    if any_free() then
+      taken := false;
+      for v: way_t do
+        if !taken & !tags[v].valid then
+          set_tag(v, h, fill.data.sp, true);
+          request_write(v, data);
+          taken := true;
+        end;
+      end;
+      fill.state := F_IDLE;
+      undefine fill.handle;
+      undefine fill.data;
+    elsif any_victim() & !victim.valid & (VARIANT = 3 | !reserved_next) then
+      taken := false;
+      for v: way_t do
+        if !taken & victim_ok(v) then
+          start_eviction(v);
+          set_tag(v, h, fill.data.sp, true);
+          next_reserve[0].kind := V_FILL;
+          next_reserve[0].way := v;
+          taken := true;
+        end;
+      end;
+    end;
+
+  case G_STEP:
+    run_step(step_slot, reserved_next, link_busy, next_reserve);
+    if bank.write then
+      bank.data := data;
+    end;
+
+  else
+  end;
+
+  -- macro: the S2 registers drive the pins, the read data is registered
+  -- at the macro output and then in S3
+  clear_read(next_macro);
+  if current.read then
+    next_macro.valid := true;
+    next_macro.use := current.use;
+    next_macro.way := current.way;
+    next_macro.handle := current.handle;
+    next_macro.want := current.want;
+    next_macro.data := rows[current.way];
+  end;
+  if current.write then
+    rows[current.way] := current.data;
+  end;
+  output := macro;
+  macro := next_macro;
+  reserve := next_reserve;
+  priority := aging & source = G_UPDATE & step_slot < SLOTS;
+
+  for v: way_t do
+    if tags[v].rmw > 0 then
+      tags[v].rmw := tags[v].rmw - 1;
+    end;
+  end;
+
+  -- intersection unit
+  if link_busy & link_ready & context_ready then
+    assert !unit[link.way].owned "context sent for a way the unit already owns";
+    unit[link.way].owned := true;
+    unit[link.way].handle := link.handle;
+    unit[link.way].hit := link.hit;
+    link.valid := false;
+    link.ready := false;
+    undefine link.handle;
+    undefine link.way;
+    undefine link.hit;
+  end;
+  if offer.valid & skid_start < 2 then
+    skid[skid_count].handle := unit[offer.way].handle;
+    skid[skid_count].way := offer.way;
+    skid[skid_count].hit := unit[offer.way].hit;
+    skid[skid_count].sp := offer.sp;
+    skid_count := skid_count + 1;
+    unit[offer.way].owned := false;
+    undefine unit[offer.way].handle;
+    undefine unit[offer.way].hit;
+  end;
+
+  -- memory port, always ready here: victim writes go ahead of the fill
+  -- read, and the read data is back in the next cycle
+  if response_due then
+    fill.state := F_DATA;
+  end;
+  if victim.valid & victim.ready then
+    if victim.beats = 0 then
+      victim.beats := 1;
+    else
+      memory[victim.handle] := victim.data;
+      victim.valid := false;
+      victim.ready := false;
+      undefine victim.handle;
+      undefine victim.data;
+      undefine victim.beats;
+    end;
+  elsif fill.state = F_ASK & !(victim.valid & victim.handle = fill.handle) then
+    assert !isundefined(memory[fill.handle].sp) "fill read overtakes the eviction's writes";
+    fill.data := memory[fill.handle];
+    fill.state := F_WAIT;
+  end;
+
+  -- fill engine takes the oldest queued handle that is not resident
+  if fill.state = F_IDLE then
+    for i: slot_t do
+      if fill.state = F_IDLE & i < depth & steps[i].queued & !resident(steps[i].handle) then
+        fill.state := F_ASK;
+        fill.handle := steps[i].handle;
+      end;
+    end;
+  end;
+
+  -- S0: the step input register
+  if step.valid then
+    steps[depth].op := step.op;
+    steps[depth].handle := step.handle;
+    if step.op = COMMIT then
+      steps[depth].hit := step.hit;
+    else
+      undefine steps[depth].hit;
+    end;
+    steps[depth].queued := false;
+    depth := depth + 1;
+  end;
+
+  -- a freed row is always written again before it is read
+  for v: way_t do
+    if !tags[v].valid & !(bank.write & bank.way = v) then
+      undefine rows[v];
+    end;
+  end;
+end;
+
+startstate "reset"
+begin
+  for w: way_t do
+    free_tag(w);
+    undefine rows[w];
+    unit[w].owned := false;
+    undefine unit[w].handle;
+    undefine unit[w].hit;
+  end;
+  for i: slot_t do
+    undefine steps[i];
+  end;
+  depth := 0;
+  for k: ahead_t do
+    clear_reserve(reserve[k]);
+  end;
+  clear_bank();
+  clear_read(macro);
+  clear_read(output);
+  priority := false;
+  victim.valid := false;
+  victim.ready := false;
+  undefine victim.handle;
+  undefine victim.data;
+  undefine victim.beats;
+  fill.state := F_IDLE;
+  undefine fill.handle;
+  undefine fill.data;
+  link.valid := false;
+  link.ready := false;
+  undefine link.handle;
+  undefine link.way;
+  undefine link.hit;
+  for k: skid_t do
+    undefine skid[k];
+  end;
+  skid_count := 0;
+  for h: handle_t do
+    live[h] := false;
+    undefine expect[h];
+    undefine memory[h];
+  end;
+end;
+
+-- inputs of a cycle
+
+function inputs_ok(context_ready: boolean; aging: boolean): boolean;
+begin
+  return (context_ready -> (link.valid & link.ready))
+         & (aging -> (skid_count > 0 & depth > 0));
+end;
+
+-- the shader sends proceeds, commits and aborts only to live handles
+function step_ok(h: handle_t; kind: 0..3): boolean;
+begin
+  return depth < SLOTS & (kind = 0 | (live[h] & !abort_waiting(h)));
+end;
+
+-- a commit carries a hit closer than +infinity
+function make_step(h: handle_t; kind: 0..3): step_in;
+var s: step_in;
+begin
+  s.valid := true;
+  s.handle := h;
+  undefine s.hit;
+  switch kind
+  case 0:
+    s.op := INIT;
+  case 1:
+    s.op := PROCEED;
+  case 2:
+    s.op := COMMIT;
+    s.hit := 0;
+  else
+    s.op := ABORT;
+  end;
+  return s;
+end;
+
+function no_step(): step_in;
+var s: step_in;
+begin
+  s.valid := false;
+  undefine s.op;
+  undefine s.handle;
+  undefine s.hit;
+  return s;
+end;
+
+-- the unit keeps one node fetch per context here, so an update retires it
+-- and leaves SP at 0 or 1
+function make_update(w: way_t; sp: bit_t): update_in;
+var u: update_in;
+begin
+  u.valid := true;
+  u.way := w;
+  u.sp := sp;
+  return u;
+end;
+
+function no_update(): update_in;
+var u: update_in;
+begin
+  u.valid := false;
+  undefine u.way;
+  undefine u.sp;
+  return u;
+end;
+
+function update_ok(w: way_t): boolean;
+begin
+  return unit[w].owned & skid_count < 2;
+end;
+
+ruleset cr: boolean; ag: boolean do
+  rule "cycle"
+    inputs_ok(cr, ag)
+  ==>
+  begin
+    clock(no_step(), no_update(), cr, ag);
+  end;
+
+  ruleset h: handle_t; kind: 0..3 do
+    rule "cycle with a step"
+      inputs_ok(cr, ag) & step_ok(h, kind)
+    ==>
+    begin
+      clock(make_step(h, kind), no_update(), cr, ag);
+    end;
+  end;
+
+  ruleset w: way_t; sp: bit_t do
+    rule "cycle with an update"
+      inputs_ok(cr, ag) & update_ok(w)
+    ==>
+    begin
+      clock(no_step(), make_update(w, sp), cr, ag);
+    end;
+  end;
+
+  ruleset h: handle_t; kind: 0..3; w: way_t; sp: bit_t do
+    rule "cycle with a step and an update"
+      inputs_ok(cr, ag) & step_ok(h, kind) & update_ok(w)
+    ==>
+    begin
+      clock(make_step(h, kind), make_update(w, sp), cr, ag);
+    end;
+  end;
+end;
+
+-- ownership and data
+
+invariant "a handle is in at most one way"
+  forall v: way_t do forall w: way_t do
+    (v != w & tags[v].valid & tags[w].valid) -> tags[v].tag != tags[w].tag
+  endforall endforall;
+
+invariant "a resident handle is not in the victim buffer"
+  forall h: handle_t do resident(h) -> !(victim.valid & victim.handle = h) endforall;
+
+invariant "the unit owns only pinned contexts"
+  forall w: way_t do
+    unit[w].owned -> (tags[w].valid & tags[w].tag = unit[w].handle & tags[w].pinned)
+  endforall;
+
+invariant "SP beside the tag is the last one written"
+  forall w: way_t do
+    (tags[w].valid & live[tags[w].tag]) -> tags[w].sp = expect[tags[w].tag].sp
+  endforall;
+
+-- reached
+
+cover "an update waits behind a reserved slot"
+  skid_count > 0 & reserve[0].kind != V_NONE;
+
+cover "a commit write is reserved"
+  reserve[2].kind = V_COMMIT;
+
+cover "an evicting init writes in its reserved slot"
+  reserve[0].kind = V_INIT;
+
+cover "a fill writes in its reserved slot"
+  reserve[0].kind = V_FILL;
+
+cover "a step goes ahead of an update"
+  priority & skid_count > 0;
+
+cover "a filled way waits for its replays"
+  exists w: way_t do tags[w].valid & tags[w].hold endexists;
+
+cover "a step waits for a commit write of its handle"
+  exists i: slot_t do i < depth & held(steps[i].handle) endexists;
