@@ -1,0 +1,168 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone, and each fault below was shown with a concrete failing case. The plan and the interface specification carry every fix, and
+the last column names the testbench run or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - O1
+     - A commit passes S1 on bank 0, and an update for bank 0 wins the next
+       cycle and takes the slot of the commit's write, so the write is lost
+       after its status said ok. An evicting init loses its write the same way
+       and leaves its new tag on the victim's rows.
+     - high
+     - The second access of a two-access operation is reserved at the grant,
+       and an update for that bank waits in the update skid buffer.
+     - ``test=hazards``, ``test=cases``
+   * - O2, L4, B2
+     - In B0 an aging step beats an update, but A0 has no way to hold an
+       update, so the next update overwrites it and its context stays pinned
+       for good. Spare cells cannot add a 384-bit register, spare flops on a
+       gated or ``apb_clk`` leaf would miss cycles, and B0 logic in the grant
+       loop has no timing reserve.
+     - high
+     - The update skid buffer and a droppable ``ix_upd_ready`` are in A0. A
+       kept step-priority flop per bank (D tied low, ungated ``clk`` leaf, on
+       a chain) and a kept ``EVICT_HIT`` source flop on the synchronized status
+       path are in A0, so A0 sign-off times the B0 grant loop.
+     - ``test=hazards``, ``test=backpressure,seed=3``, placed timing at the
+       slow corner
+   * - O3
+     - Handle H's idle context is being evicted when init(H) arrives and takes
+       a second way, so a later proceed(H) matches two ways, one of them
+       stale.
+     - high
+     - An init whose handle is in transit or has queued steps is busy.
+     - ``test=evict_fill``, ``test=cases``
+   * - O4
+     - A done status needs a code, the step's tag, a 32-bit distance and a
+       32-bit primitive index, which is more than 64 bits.
+     - medium
+     - The primitive index is 24 bits everywhere, and the done status is
+       code, tag, distance and primitive index.
+     - ``test=random,seed=1``, ``test=random,seed=2``
+   * - O5, B4
+     - Each miss-driven replacement needs a read request besides two write
+       beats on the one request channel, which caps replacements at 25 to 33
+       per 100 cycles against the 50 required.
+     - medium
+     - Init and abort never read memory, a fill is one request of two beats,
+       and the eviction rate is measured with inits to absent handles in full
+       sets.
+     - ``test=workload``
+   * - L1
+     - Proceeds to four banks pass S1 in a row and ``ix_ctx_ready`` falls for
+       50 cycles. The single output register is overwritten, a context never
+       reaches the intersection unit, and its way stays pinned for good.
+     - high
+     - Every output has a buffer sized for what is in flight, and S1 grants a
+       proceed or a step only against a free slot. A ready input may drive its
+       buffer's pop directly.
+     - ``test=backpressure,seed=3``
+   * - L2
+     - ``rst_n`` pulses alone while a context and a fill read are out. After
+       the reset the old update lands on a reused way, and the old read beats
+       are taken by the first new fill.
+     - high
+     - ``rst_n`` resets the whole ``clk`` domain, and the intersection unit
+       and the memory side are reset with the block.
+     - ``test=reset_core``
+   * - L3
+     - After an APB reset alone, APB reads the reset value of CTX_BASE while
+       the core keeps the old base. After a core reset alone, the core's copy
+       is lost while APB still reads the old base.
+     - medium
+     - The core holds the live copy and asks for the configuration after its
+       reset. The APB side reloads from the core after its own reset.
+     - ``test=reset_apb``, ``test=reset_core``
+   * - L5
+     - A proceed sets the count to 1 and three updates each retire one fetch
+       and start two, so the two-bit count wraps to 0 with fetches out, and a
+       late update lands on another context.
+     - medium
+     - The unit keeps at most three fetches per context. An update that would
+       leave 0 to 3, or names a way that does not hold its handle, is dropped
+       and sets ``UPD_ERR``.
+     - ``test=errors``
+   * - B1
+     - The S1 lookup is about 700 ps in SLVT and over 900 ps with the
+       scoreboard write and the write-data steering, against about 835 ps.
+     - high
+     - S0 registers a one-hot bank and set decode, and the write data is
+       selected from registered signals, so the grant drives only enables and
+       way bits.
+     - placed timing at the slow corner within 5% of the period, SLVT share,
+       ``test=workload``
+   * - B3
+     - Queued commits and inits make a replay entry 320 bits (10,240 flops),
+       and the 2,112 macro inputs need about two hold buffers each, so the
+       cell, flop and area estimates were low.
+     - high
+     - Only proceeds and commits are queued, at 128 bits an entry. The macros
+       are clocked about 40 ps ahead of their drivers. The estimates were
+       raised to about 54,000 cells at four ways.
+     - cell count at first synthesis, which sets ``WAYS``; hold buffer count
+       and macro clock arrival after the clock tree
+   * - B5
+     - A 20 um strip under the 66.5 um of macro columns is 1,650 um2, less
+       than the 2,000 um2 of the eviction and fill engine.
+     - medium
+     - The strip runs along the whole south edge, and the replay queue sits
+       in the west region next to S1.
+     - placement density map, layout picture
+   * - R1
+     - A commit's read is granted in slot t and its data is registered at the
+       end of t+2, but its write was reserved in slot t+1, before the data to
+       merge exists.
+     - high
+     - Slot t+3 is reserved for the merged write, and steps to the handle wait
+       until the write is done.
+     - ``test=hazards``, ``test=cases``
+   * - R2
+     - Write data selected by which requesters are present writes the
+       update's data when an aging step wins in B0, and in A0 writes a waiting
+       update's data into the row of an evicting init in its reserved slot.
+     - high
+     - The select also takes the step-priority flop and the reserved slot,
+       both registered at the start of S1.
+     - ``test=hazards``, ``test=cases``
+   * - R3
+     - A filled context is evicted before its queued steps are replayed, and
+       two queued handles of one set can keep evicting each other's fresh
+       contexts.
+     - high
+     - A filled way is held until its last queued step is replayed, and the
+       queue replays by handle, not only from its head.
+     - ``test=evict_fill``, ``test=queue_full``, ``test=cases``
+   * - R4
+     - A context is evicted while its stack pointer is 3 and filled again, and
+       the stack pointer kept beside the tag comes back as a reset value.
+     - high
+     - SP is written into stack row bits [250:248] on every row write and
+       loaded on a fill.
+     - ``test=evict_fill``, ``test=cases``
+   * - R5
+     - ``rst_n`` and ``apb_rst_n`` overlap. The core waits for the APB side
+       to send the configuration while the APB side waits to reload from the
+       core, and no step is ever taken.
+     - high
+     - Each copy has a valid bit cleared by its own reset. With no valid core
+       copy, the APB side loads the reset values, answers at once and sends
+       them to the core.
+     - ``test=reset_core``, ``test=reset_apb``
+   * - R6
+     - With two victim buffers, each free again five cycles after its grant,
+       evictions reach only 40 per 100 cycles against 50.
+     - medium
+     - Three victim buffers, so the memory port's 50 per 100 is the limit.
+     - ``test=workload``
