@@ -3,8 +3,9 @@ Design review
 =============
 
 The plan was reviewed before design work from the requirements and the plan
-alone, and each fault below was shown with a concrete failing case. The plan and the interface specification carry every fix, and
-the last column names the testbench run or flow run that covers it.
+alone, and each fault below was shown with a concrete failing case. The plan
+and the interface specification carry every fix, and the last column names
+the testbench run or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -65,9 +66,10 @@ the last column names the testbench run or flow run that covers it.
        50 cycles. The single output register is overwritten, a context never
        reaches the intersection unit, and its way stays pinned for good.
      - high
-     - Every output has a buffer sized for what is in flight, and S1 grants a
-       proceed or a step only against a free slot. A ready input may drive its
-       buffer's pop directly.
+     - Every output has a buffer sized for what is in flight (five contexts on
+       the link, eight statuses), and S1 grants a proceed or a step only
+       against a free slot. A ready input may drive its buffer's pop
+       directly.
      - ``test=backpressure,seed=3``
    * - L2
      - ``rst_n`` pulses alone while a context and a fill read are out. After
@@ -108,11 +110,12 @@ the last column names the testbench run or flow run that covers it.
        and the 2,112 macro inputs need about two hold buffers each, so the
        cell, flop and area estimates were low.
      - high
-     - Only proceeds and commits are queued, at 128 bits an entry. The macros
+     - Only proceeds and commits are queued, at 73 bits an entry (a proceed
+       or commit bit, the step tag, the handle and 56 hit bits). The macros
        are clocked about 40 ps ahead of their drivers. The estimates were
        raised to about 54,000 cells at four ways.
-     - cell count at first synthesis, which sets ``WAYS``; hold buffer count
-       and macro clock arrival after the clock tree
+     - cell count at first synthesis, which set ``WAYS`` to 3 in run 01; hold
+       buffer count and macro clock arrival after the clock tree
    * - B5
      - A 20 um strip under the 66.5 um of macro columns is 1,650 um2, less
        than the 2,000 um2 of the eviction and fill engine.
@@ -158,11 +161,14 @@ the last column names the testbench run or flow run that covers it.
      - high
      - Each copy has a valid bit cleared by its own reset. With no valid core
        copy, the APB side loads the reset values, answers at once and sends
-       them to the core.
+       them to the core. Both handshakes wait 40 ``clk`` cycles after a core
+       reset, so a short or overlapping reset leaves no stale request.
      - ``test=reset_core``, ``test=reset_apb``
    * - R6
-     - With two victim buffers, each free again five cycles after its grant,
-       evictions reach only 40 per 100 cycles against 50.
+     - With two victim buffers, each held for six cycles from its grant until
+       its second write beat enters the request register, evictions reach only
+       33 per 100 cycles against 50.
      - medium
-     - Three victim buffers, so the memory port's 50 per 100 is the limit.
+     - Three victim buffers, taken in turn, so the memory port's 50 per 100 is
+       the limit.
      - ``test=workload``

@@ -19,9 +19,11 @@ Handles and storage
 ===================
 
 A handle is 11 bits. Bits [1:0] select one of four banks, bits [5:2] one of 16
-sets in the bank, and bits [10:6] are the tag. Each set has ``WAYS`` ways (3 or
-4, fixed at synthesis). A way holds one context, which is two 256-bit rows: the
-state row (the ray) and the stack row (the node stack and the closest hit).
+sets in the bank, and bits [10:6] are the tag. Each set has ``WAYS`` ways,
+fixed at synthesis. The block is built with three ways, which hold 192
+contexts, and every rule below also holds for four. A way holds one context,
+which is two 256-bit rows: the state row (the ray) and the stack row (the node
+stack and the closest hit).
 
 State row:
 
@@ -114,18 +116,22 @@ Every accepted step gets exactly one status.
 What each step does
 -------------------
 
-A handle is *resident* when a way holds its context in the valid state. It is
-*in transit* while its context is being written to memory (evicting) or read
-back (filling), and it *has queued steps* while the replay queue holds a step
-for it.
+Every step is looked up once when it leaves the front end, and a queued step
+again when it is replayed or retried. A handle is *resident* when a way holds
+its context in the valid state. It *has queued steps* while the replay queue
+holds a step for it. It is *in transit* while its context is being written to
+memory (evicting), from the lookup that chose it as a victim until memory has
+accepted its second write request, or read back (filling), from the lookup that
+took a way for it until the fill is written. A filling handle always has queued
+steps.
 
 =========  ================================  =====================  ===========================================
 step       resident, count 0                 resident, pinned       not resident, or in transit, or queued
 =========  ================================  =====================  ===========================================
-init       rows overwritten, SP = 1; ok      busy                   a way is allocated and written, SP = 1; ok.
+init       rows overwritten, SP = 1; ok      busy                   a way is taken and written, SP = 1; ok.
                                                                     Busy if the handle is in transit or has
-                                                                    queued steps, or if no way of the set can
-                                                                    be taken (every way pinned or in transit)
+                                                                    queued steps, or if no way of the set may
+                                                                    be taken
 proceed    SP > 0: context sent, count + 1;  busy                   queued, then replayed as if resident
            sent. SP = 0: done, with the
            row's distance and primitive
@@ -139,20 +145,37 @@ abort      the way is freed; ok              abort pending is set;  not resident
                                              returns to zero
 =========  ================================  =====================  ===========================================
 
-A busy step has no effect. An init to a resident, unpinned handle also clears
-abort pending. An init that finds its handle absent takes the lowest-numbered
-invalid way of the set if there is one. Otherwise it evicts a valid way with a
-count of zero and no step in flight or queued, chosen as below. If an
-eviction is needed and no victim buffer is free, the init waits; it is not
-busy. A proceed or commit miss takes its way for the fill by the same rule.
+A busy step changes nothing but the pseudo-LRU bits of Victim choice. An init
+to a resident, unpinned handle also clears abort pending.
+
+A commit's merged row is written three cycles after its lookup. A step to a
+resident handle whose commit write is still pending waits until the write is
+done (at most three cycles) and is then resolved on the merged row as in the
+table. It is never busy for that reason.
+
+A way *may be taken* when it is neither valid nor filling, or when it *may be
+evicted*: it is valid, its count is zero, its handle has no queued steps, and
+no commit write is pending on it. An init that finds its handle absent takes
+the lowest-numbered way that is neither valid nor filling. If there is none,
+it evicts a way chosen as in Victim choice. An init that must evict waits while
+no victim buffer is free, or while a commit looked up two cycles before on its
+bank holds the cycle that the init's own write needs. It is not busy.
+
+A proceed or commit miss joins the replay queue, and its handle starts filling
+at once if a way may be taken (by the same rule as an init), a fill slot is
+free and, when it must evict, a victim buffer is free. Otherwise it waits in the
+queue without a way, and the oldest queued step of its handle is retried later.
+A miss is never busy.
 
 Victim choice
 -------------
 
-Each set keeps ``WAYS`` - 1 pseudo-LRU bits, cleared by a core reset. A step
-touches a way when it is resolved on a resident handle (whatever its status),
-when an init writes the way, and when a miss takes the way for a fill.
-Updates and replays that only wait do not touch.
+Each set keeps ``WAYS`` - 1 pseudo-LRU bits, cleared by a core reset. A lookup
+touches the handle's way whenever the handle is resident, whatever the outcome,
+so a busy step, a step that joins the queue behind earlier steps of its handle
+and every replay touch it. An init touches the way it writes, and a miss the
+way it takes for its fill. A step touches nothing while it waits, and neither
+does a miss that finds no way, an update or a fill.
 
 =========  ==========================================  ===========================================
 WAYS       touching way w                              victim
@@ -164,15 +187,17 @@ WAYS       touching way w                              victim
            set. w = 3: bits 0 and 2 cleared            else way 0
 =========  ==========================================  ===========================================
 
-If the way so chosen may not be evicted, the victim is the lowest-numbered way
-that may. For example, with three ways filled by inits in the order way 0,
-way 1, way 2, both bits are clear, so the next init to that set evicts way 0.
+The bits are read at the lookup that evicts. If the way so chosen may not be
+evicted, the victim is the lowest-numbered way that may. For example, with
+three ways filled by inits in the order way 0, way 1, way 2, both bits are
+clear, so the next init to that set evicts way 0.
 
 Init and abort never read memory and never join the replay queue. A queued
 proceed or commit waits until its context has been read back into a way. All
 queued steps of one handle are then replayed in arrival order, before any newer
 step to that handle, and the way is not evicted until the last of them has been
-replayed. A proceed or commit to a handle that has never been initialized, or
+replayed. Replays go ahead of new steps, and the order between handles is
+free. A proceed or commit to a handle that has never been initialized, or
 whose context was aborted, reads whatever memory holds at the handle's address.
 Its outcome is undefined, and software must not send one.
 
@@ -208,7 +233,7 @@ Update:
 =========  ===========  ===================================================
 bits       field        meaning
 =========  ===========  ===================================================
-[255:0]    stack row    the new stack row; its SP field [250:248] is ignored
+[255:0]    stack row    the new stack row; bits [255:248] are ignored
 [266:256]  handle       the context's handle
 [268:267]  way          the way that ``ix_ctx_tag`` gave
 [271:269]  SP           the new stack pointer, 0 to 6
@@ -220,15 +245,16 @@ bits       field        meaning
 An update is applied when the way that it names (bank and set from the handle)
 is valid, holds the handle's tag and has a count C of at least one, and when
 retire is at most C and C - retire + start is at most 3. It then writes the
-stack row whole with the new SP, and sets the count to C - retire + start. If
-the new count is zero and abort pending is set, the way is freed. An update
-that breaks any of these rules, or whose SP is above 6, is dropped: nothing
-changes, and ``UPD_ERR`` is set in STATUS. The unit keeps at most three node
-fetches outstanding for a context.
+stack row whole, with the new SP in [250:248] and zero in [255:251], and sets
+the count to C - retire + start. If the new count is zero and abort pending is
+set, the way is freed. An update that breaks any of these rules, or whose SP
+is above 6, is dropped: nothing changes, and ``UPD_ERR`` is set in STATUS. The
+unit keeps at most three node fetches outstanding for a context.
 
-A proceed's context is offered at ``ix_ctx`` no later than seven cycles after
-its step transfer when ``ix_ctx_ready`` is high (``hit_latency_cycles``).
-The design gives five.
+A proceed that hits is offered at ``ix_ctx`` five cycles after its step
+transfer, when ``ix_ctx_ready`` is high and nothing else waits for its bank or
+ahead of it. With proceeds that hit and updates on different banks in every
+cycle, the limit is seven cycles (``hit_latency_cycles``).
 
 Memory port (south edge)
 ========================
@@ -254,7 +280,8 @@ the context's address, and memory answers with two beats, the state row and
 then the stack row. Memory answers reads in request order, and a read returns
 the data of every write that it accepted before it. The block reads a handle
 only after both write requests of any eviction of that handle have been
-accepted, so a fill always returns the last context written.
+accepted, so a fill always returns the last context written. Apart from that,
+the order of requests for different handles is free.
 
 Register block (north edge)
 ===========================
@@ -277,19 +304,23 @@ port                   dir  width  meaning
 =====================  ===  =====  ================================================
 
 An access completes in its first access cycle (no wait state) whenever the APB
-side holds a valid copy of the configuration. ``apb_paddr[1:0]`` is ignored.
+side has held a valid copy of the configuration since the cycle before. It
+waits only after an APB reset, until the copy is reloaded. ``apb_prdata`` and
+``apb_pslverr`` are registered, so a read returns the register's value in the
+setup phase, or in the last wait state if there is one. ``apb_paddr[1:0]`` is
+ignored.
 
 Registers:
 
-=======  ===============  ======  =========  ======================================
-offset   name             access  reset      meaning
-=======  ===============  ======  =========  ======================================
-0x000    ID               RO      0x52514301 block identifier
-0x004    CTX_BASE_LO      RW      0          [31:6] CTX_BASE bits 31:6; [5:0] read 0
-0x008    CTX_BASE_HI      RW      0          [7:0] CTX_BASE bits 39:32; [31:8] read 0
-0x00C    STATUS           RO/W1C  0          [0] UPD_ERR, [1] EVICT_HIT, [7:2] zero,
-                                             [8] CORE_READY, [31:9] zero
-=======  ===============  ======  =========  ======================================
+=======  ===============  ======  ==========  ======================================
+offset   name             access  reset       meaning
+=======  ===============  ======  ==========  ======================================
+0x000    ID               RO      0x52514301  block identifier
+0x004    CTX_BASE_LO      RW      0           [31:6] CTX_BASE bits 31:6; [5:0] read 0
+0x008    CTX_BASE_HI      RW      0           [7:0] CTX_BASE bits 39:32; [31:8] read 0
+0x00C    STATUS           RO/W1C  0           [0] UPD_ERR, [1] EVICT_HIT, [7:2] zero,
+                                              [8] CORE_READY, [31:9] zero
+=======  ===============  ======  ==========  ======================================
 
 Any other offset reads zero, ignores writes and answers with ``apb_pslverr``
 high. Writing a one to ``UPD_ERR`` or ``EVICT_HIT`` clears that bit in the
@@ -301,11 +332,13 @@ the configuration.
 The core keeps the live copy of the configuration and all status. The APB side
 keeps a copy of each, and the two are kept equal by a request and acknowledge
 handshake in each direction, with the data held stable by the sender. A write
-to a configuration register completes at once in the APB copy and reaches the
-core a few cycles later. STATUS reads the APB copy, which follows the core
-within 16 ``apb_clk`` cycles. Software changes CTX_BASE only while no context
-is resident or in transit, for example before the first init after a core
-reset.
+to CTX_BASE completes at once in the APB copy. A write to CTX_BASE or STATUS
+reaches the core within three ``apb_clk`` cycles, or about six when it follows
+another directly and waits for its handshake. STATUS reads the APB copy,
+which follows the core within 11 ``apb_clk`` cycles, so a cleared bit reads
+zero once the clear has reached the core and STATUS has followed. Software
+changes CTX_BASE only while no context is resident or in transit, for example
+before the first init after a core reset.
 
 Scan and clock ports (north edge)
 =================================
@@ -322,7 +355,10 @@ port                   dir  width  meaning
 
 Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``apb_clk``
 registers. In the RTL the scan outputs are tied low. The chains are stitched
-in the layout.
+in the layout. The kit's scan flop has only an inverted output, so the data
+is inverted at every flop, and whether a whole chain inverts depends on its
+length and stitching. The layout's chain report gives the length and the
+inversion of each chain.
 
 Resets
 ======
@@ -336,12 +372,16 @@ A core reset (``rst_n``) resets the whole ``clk`` domain: the shader logic,
 the intersection unit and the memory port on the other side of the block are
 reset with it, and a testbench resets its models of them too. It clears the
 tags, the counts, the replay queue and all work in flight, so every resident
-context is lost. While it lasts, ``sh_step_ready``, ``ix_upd_ready`` and
-``mem_rsp_ready`` are low and ``sh_status_valid``, ``ix_ctx_valid`` and
-``mem_req_valid`` are low. The APB registers keep their values. When it ends,
-the core asks the APB side for the configuration, and ``sh_step_ready`` stays
-low until the copy has arrived (``CORE_READY``). The update and memory ports
-are ready from the first cycle after the reset ends.
+context is lost. The three readies (``sh_step_ready``, ``ix_upd_ready``,
+``mem_rsp_ready``) and the three valids (``sh_status_valid``,
+``ix_ctx_valid``, ``mem_req_valid``) are gated with the synchronized reset
+after their registers, so they are low from the first cycle in which the reset
+acts until it ends. CTX_BASE keeps its value, and STATUS reads zero while the
+core is in reset, because its bits belong to the core. ``ix_upd_ready`` and
+``mem_rsp_ready`` rise in the first cycle after the reset ends. The core then
+waits 40 cycles, asks the APB side for the configuration, and keeps
+``sh_step_ready`` low until its copy has arrived, up to about 102 cycles after
+``rst_n`` rises. ``CORE_READY`` in STATUS follows as above.
 
 An APB reset (``apb_rst_n``) alone leaves the core untouched. While it lasts,
 ``apb_pready`` is low. When it ends, the APB side reloads its copy from the
@@ -351,6 +391,13 @@ itself, the APB side loads the reset values, completes accesses at once, and
 sends those values to the core. So no APB access ever waits on a core in
 reset, and after both resets in any overlap both copies hold the reset values.
 
+In A0 a write can be lost to an APB reset. A write that waits behind the
+handshake of an earlier write, and completes less than about four ``apb_clk``
+cycles before ``apb_rst_n`` falls, may never reach the core. The APB side then
+reloads the core's older value, so both copies still agree. A write on an idle
+handshake reaches the core even when the reset follows at once. Software that
+resets the APB side alone waits four ``apb_clk`` cycles after its last write.
+
 Requests that meet
 ==================
 
@@ -359,26 +406,40 @@ case                                              outcome
 ================================================  =================================================
 two steps on one handle back to back              the second sees every effect of the first; a
                                                   proceed after a commit returns the committed hit
-a step and an update on one bank in one cycle     the update goes first and the step waits a cycle
-                                                  (A0); in B0 a step that lost once goes first
+a step to a handle whose commit write is pending  the step waits until the write is done (at most
+                                                  three cycles) and is resolved on the merged row;
+                                                  it is not busy
+a step and an update on one bank                  the update goes first, and the step waits while
+                                                  an update or a fill write for its bank waits in
+                                                  the block (A0); in B0 a step that lost once goes
+                                                  first
 a step and an update on one handle                as above: one handle is one bank, and the step
                                                   sees the update's count and stack
-a commit or evicting init, then an update on      the update waits until the commit's write or the
-its bank                                          init's write is done; both take effect
-a fill and a step on one handle                   the step is queued and replayed after the fill,
-                                                  in arrival order
+a commit or an evicting init, then an update on   the update waits only in the cycle in which the
+its bank                                          commit's or the init's write takes the bank
+                                                  (three cycles after the commit's lookup, one
+                                                  after the init's), and both take effect
+an init that must evict, and a commit on its      the init waits a cycle, so that its write does
+bank looked up two cycles before                  not meet the commit's; it is not busy
+a step to a handle in transit                     init and abort are busy; a proceed or commit is
+                                                  queued and replayed after the fill, in arrival
+                                                  order
 an eviction, then a fill of one handle            the read is sent only after both write requests
                                                   were accepted; the fill returns the evicted data
-an init on a handle that is in transit            busy
+misses to more handles than the set has ways      each miss that finds none waits in the queue
+that may be taken, or than fill slots or victim   without a way and is retried; none is busy, and
+buffers                                           the order of their fills is free
 two queued handles that need the same way         each is replayed in turn; a filled way is kept
                                                   until its queued steps are replayed
-a core reset with traffic in flight               every context and transfer in flight is lost;
-                                                  the neighbours are reset with the block
+a core reset with traffic in flight               every context and transfer in flight is lost; the
+                                                  neighbours are reset with the block
 an APB access in the first cycle after an APB     waits (``apb_pready`` low) until the reload from
 reset                                             the core, or the reset values, are in place
-an APB access in the first cycle after a core     completes at once from the APB copy
-reset
-a step in the first cycle after a core reset      not accepted until ``CORE_READY``
+an APB access in the first cycle after a core     completes at once from the APB copy; STATUS reads
+reset                                             zero until the core reports
+an APB write, then an APB reset                   see Resets: a write that waited behind another
+                                                  can be lost (A0)
+a step in the first cycle after a core reset      not accepted until the core has its configuration
 an update or memory beat in the first cycle       accepted
 after a core reset
 ================================================  =================================================

@@ -21,29 +21,34 @@ Units
 =====================  ====================  ===============================================  ==========
 unit                   module                contents                                         cells
 =====================  ====================  ===============================================  ==========
-step front end         ``rqc_step_fe``       input skid buffer, one-hot bank and set decode,  4,000
-                                             status queue and step credits
-tag and scoreboard     ``rqc_tag``           4 x 16 x ``WAYS`` tag entries, LRU, lookup, pin  14,000
-                                             check, bank grant, reservations, replay hold
-bank (x4)              ``rqc_bank``          one state and one stack macro, request and       6,000
-                                             write-data registers, commit merge
-crossbar               ``rqc_xbar``          512-bit write paths from steps, updates and      7,000
-                                             fills, read paths to the link, the victim
-                                             buffers and the status queue
-eviction and fill      ``rqc_evict_fill``    three victim buffers, fill buffer, memory        15,000
-                                             requests and responses, 32-entry replay queue
+step front end         ``rqc_step_fe``       S0 register and two-entry skid buffer, one-hot   4,000
+                                             bank and set decode, step credits, eight-slot
+                                             status queue
+tag and scoreboard     ``rqc_tag``           4 x 16 x ``WAYS`` tag entries, pseudo-LRU,       14,000
+                                             lookup, pin check, way choice, bank grant
+bank (x4)              ``rqc_bank``          one state and one stack macro, request,          6,000
+                                             write-data and output registers
+crossbar               ``rqc_xbar``          read token from S2 to S4, reserved slots,        7,000
+                                             write-data select, commit merge, read paths
+                                             to the link, the victim buffers and the
+                                             status queue
+eviction and fill      ``rqc_evict_fill``    32-entry replay queue and replay register,       15,000
+                                             three victim buffers, eight-entry fill list,
+                                             fill buffer, memory request register
 register block         ``rqc_apb_regs``      APB registers, configuration and status copies,  2,500
                                              handshakes to and from ``clk``
-top                    ``rqc``               link output buffer, two-entry update skid        6,000
-                                             buffer, wiring
+top                    ``rqc``               core reset synchronizer, link output buffer,     6,000
+                                             two-entry update skid buffer, output gating
 =====================  ====================  ===============================================  ==========
 
-The cell figures are estimates. They add up to about 54,000 cells and 16,700
-flops at ``WAYS = 4`` and about 51,000 at ``WAYS = 3``, before hold buffers,
-and the count at first synthesis fixes ``WAYS``. Macros, clock gates and
-synchronizers are only instantiated through ``rqc_sram_64x256``,
-``rqc_clock_gate`` and ``rqc_sync``, so that the flow and the simulator see
-one wrapper for each.
+The cell figures are estimates from before the RTL. They add up to about
+54,000 cells and 16,700 flops at ``WAYS = 4`` and about 51,000 cells at
+``WAYS = 3``, before hold buffers, and the count at first synthesis was to fix
+``WAYS``. Run 01 gave 53,070 instances at four ways and 47,840 at three, the
+eight macros included, against the planned size of about 50,000. ``WAYS`` is
+therefore 3, which holds 192 contexts. Macros, clock gates and synchronizers
+are only instantiated through ``rqc_sram_64x256``, ``rqc_clock_gate`` and
+``rqc_sync``, so that the flow and the simulator see one wrapper for each.
 
 Each bank b owns the rows of every handle whose bits [1:0] equal b. A way is
 row {set, way} of both macros of the bank, so a bank makes one access per
@@ -58,10 +63,11 @@ which the step is transferred at ``sh_step``.
 =====  =====  ===================================================  =================================
 stage  cycle  step path                                            update path
 =====  =====  ===================================================  =================================
-S0     0      transfer into the input register, with a one-hot     transfer into the update skid
-              bank and set decode copied per way (west)            buffer (east)
-S1     1      tag compare, pin check, bank grant and scoreboard    way from the update, legality
-              write, all in one cycle                              check, grant, scoreboard write
+S0     0      transfer into the S0 register, or into the skid      transfer into the update skid
+              buffer while S0 waits, with a one-hot bank and set   buffer (east)
+              decode copied per way (west)
+S1     1      tag compare, pin check, way choice, bank grant and   way from the update, legality
+              scoreboard write, all in one cycle                   check, grant, scoreboard write
 S2     2      bank request and write-data registers drive the      same
               macro pins
 S3     3      macro output registered
@@ -72,22 +78,30 @@ A proceed that hits is offered at ``ix_ctx`` in cycle 5, against the limit
 of 7. The two spare cycles are kept for timing fixes. The scoreboard is written
 at the end of S1 and read at the start of the next S1, so back-to-back steps on
 one handle see each other without a bypass. The S0 decode is the only logic
-between a port and its register.
+between an input port and its register.
+
+``sh_step_ready`` is a register, worked out from the skid buffer's count and a
+count of the steps accepted and not yet resolved, never from the S1 grant. It
+lets at most 32 such steps in, so the replay queue cannot overflow. A
+resolution is counted a cycle late, which keeps the grant off the ready path
+and only overstates the steps in flight. S1 takes a replay from the replay
+register ahead of the step in S0.
 
 Bank grant
 ----------
 
 Per bank, the A0 grant order is:
 
-#. the reserved slot (the second access of a commit or an evicting init or fill),
+#. the reserved slot (the write of a commit or of an evicting init),
 #. an update,
 #. a fill write,
-#. a victim read,
-#. a step.
+#. a step, with the victim read that it may make.
 
-Each bank has a step-priority flop. When it is set, a step goes before an
-update. In A0 the flop's D input is tied low, and B0 drives it so that a step
-that lost its bank to an update wins it in the next cycle.
+A step also waits while the second entry of the update skid buffer holds an
+update for its bank, so that no step passes an update that arrived with it or
+before it. Each bank has a step-priority flop. When it is set, a step goes
+before an update. In A0 the flop's D input is tied low, and B0 drives it so
+that a step that lost its bank to an update wins it in the next cycle.
 
 The write data of a bank's S2 register is selected from signals that are
 registered at the start of S1: which requesters are present, the
@@ -99,61 +113,110 @@ an evicting init in its reserved slot, and a waiting step's data into the
 merged write of a commit.
 
 A requester that wins the bank but cannot act (a step held behind a commit
-write, an update that is dropped) leaves the slot unused. The fill requests
-its bank only when it can take a way, so it never takes slots that it cannot
-use.
+write, an update that is dropped) leaves the slot unused. A fill already owns
+its way when its data arrives, so its write always acts.
 
 Commit and evicting init
 ------------------------
 
 A commit is a read-modify-write of the stack row. Its read is granted in S1
-slot t, the data is registered at the end of t+2, compared and merged in t+3,
-and written at the macro in t+4. Slot t+3 of that bank is reserved for the
-merged write at the grant. Slots t+1 and t+2 stay open to other contexts of the
-bank, while steps to the commit's handle and any eviction of its way are held
-until the write is done. The commit's hit (distance and primitive index) waits
-in the bank's merge register meanwhile.
+slot t, the data is registered at the end of t+2, compared and merged in the
+crossbar in t+3, and written at the macro in t+4. Slot t+3 of that bank is
+reserved for the merged write at the grant, and the commit's hit travels with
+the read token meanwhile. Slots t+1 and t+2 stay open to other contexts of the
+bank. The way carries a commit-pending bit from the grant until the write, and
+while it is set a step to the handle stalls in S1 (for at most three cycles)
+and the way is not chosen as a victim.
 
 An init that needs a victim reads the victim in slot t and writes its own rows
-in the reserved slot t+1. A fill that needs a victim does the same. Such a
-victim read is granted only when a victim buffer is free and slot t+1 is not
-already reserved, for example by a commit granted two cycles before, and
-otherwise it waits. An update for the bank waits in the update skid buffer
-through any reserved slot. The skid buffer has two entries, so that
-``ix_upd_ready`` comes from a register and updates still flow at one a cycle.
+in the reserved slot t+1. It is granted only when the next victim buffer and
+slot t+1 are both free, and otherwise it stalls in S1. Slot t+1 is taken when a
+commit was granted on the bank two cycles before, since it is that commit's
+t+3. A miss
+that needs a victim reads it in its own slot too, but writes nothing until its
+fill arrives, so it needs no reserved slot.
+
+An update for the bank waits in the update skid buffer only in a reserved
+slot. Updates in slots t+1 and t+2 of a commit go ahead. The skid buffer has
+two entries, so that ``ix_upd_ready`` comes from a register and updates still
+flow at one a cycle.
 
 Buffers and credits
 -------------------
 
-Every output has a buffer sized for what is in flight behind it. S1 grants a
-proceed only against a free slot in the link output buffer, and a step only
-against a free status slot. Status slots are taken in S1 order, so a done
-status, whose distance is read from the row in S3, still leaves in that order.
-``mem_rsp_ready`` follows the fill buffer. A ready input may drive its
-buffer's pop and clock-gate enable directly, which is the one exception to
-registered inputs.
+Every output has a buffer sized for what is in flight behind it, and every
+input one that lets its ready come from a register:
+
+=====================  ==========  ================================================
+buffer                 entries     taken
+=====================  ==========  ================================================
+link output buffer     5           at the S1 grant of a proceed, counting those
+                                   still in S2 to S4; the output register and
+                                   four entries behind it
+status queue           8           at S1 by every step that is resolved there
+victim buffers         3, in turn  at the S1 grant of a victim read
+fill list              8           at S1 by a miss that takes a way
+fill buffer            1           by the first read beat; ``mem_rsp_ready``
+                                   falls after the second until the fill write
+update skid buffer     2           by each update at the port
+step input             S0 and 2    by each step at the port
+replay queue           32          at S1 by a queued proceed or commit
+=====================  ==========  ================================================
+
+S1 grants a proceed only against a free link slot and any step only against a
+free status slot, and otherwise the step stalls there. Status slots are taken
+in S1 order, so a done status, whose distance reaches its slot from the row in
+S4, still leaves in that order. A ready input may drive its buffer's pop and
+clock-gate enable directly, which is the one exception to registered inputs.
+
+The three ready and three valid outputs pass one AND gate with the
+synchronized core reset after their registers. They are low from the first
+cycle of a core reset, and the update and memory readies, which reset high,
+rise in the first cycle after it.
 
 Misses, fills and replay
 ------------------------
 
-A proceed or commit whose handle is not resident, is in transit or already has
-queued steps joins the replay queue. The front end takes a step only while the
-queue has a free entry for every step that it has taken and not yet resolved,
-so the 32 entries never overflow. Init and abort never join the queue.
+A proceed or commit whose handle is not resident, or already has queued
+steps, joins the replay queue at S1. An entry holds 73 bits, which are a
+proceed or commit bit, the 5-bit step tag, the 11-bit handle and the 56 hit
+bits of a commit. It is linked to the next entry of its handle, so each
+handle's entries form a list in arrival order.
+Init and abort never join the queue.
 
-The fill engine reads one queued handle at a time. Its read is sent only after
-both write requests of any eviction of that handle were accepted. When the data
-is in, the fill writes both rows, and the way gets a replay hold. All queued
-steps of that handle are then replayed in arrival order, and a held way is
-never chosen as a victim. The hold is cleared with the last replay. The queue
-replays by handle, not strictly from its head, so a handle whose steps sit
-behind those of another handle does not wait for that handle's fill. The order
-between handles is free. Without the hold, two queued handles of one set can
-keep evicting each other's fresh contexts.
+A miss takes its way at S1 when it can. It needs a way that may be taken (as
+the interface specification defines it in section What each step does), a
+free fill slot and, when the way holds a context, a free victim buffer. The
+way then goes to the filling state under the new tag, the fill list records
+the handle and the way, and the victim is read in the same slot. A miss that lacks any of the three joins the
+queue without a way (``entry_alloc_q`` low) instead of holding S1, because
+steps to other handles must not wait behind it.
+
+The oldest entry of a handle without a way is retried later. It is loaded into
+the replay register with ``replay_alloc`` set and passes S1 like a new miss.
+Retries go only while a fill slot and a victim buffer are free. A failed retry
+holds off all retries for seven cycles and blocks its own entry until every
+other waiting head has had a turn, so retries that keep failing take little of
+S1.
+
+The fill list sends its reads in order, one request each. A read waits while
+any victim buffer still holds its handle. The request register is one deep and
+sends victim beats first, so the read leaves only after memory has taken both
+write requests of that eviction. The fill buffer takes the two beats, and the
+fill write then gets its bank after any update and ahead of steps. It writes
+both rows and makes the way valid with SP from the row, a count of zero and
+the replay hold, and the handle's entries become ready. The head entry of each
+ready handle is replayed through the replay register in arrival order, and
+the hold is cleared with the last replay, so the way is not evicted before
+then. Without the hold, two queued handles of one set can keep evicting each
+other's fresh contexts. Ready heads and retries share the replay register,
+lowest entry first, so the order between handles is free.
 
 A handle is in transit from the cycle its victim read is granted. The victim
-buffer takes the handle at the grant, three cycles before its data, so
-that a step to the victim in between already sees it in transit.
+buffer takes the handle at the grant, three cycles before its data, so that a
+step to the victim in between already sees it in transit. The handle stays in
+transit until memory has taken its stack beat, a cycle or more after the
+buffer itself is free.
 
 The stack pointer is kept beside the tag and is also written into bits
 [250:248] of the stack row on every row write. A fill loads it from there, so
@@ -163,7 +226,7 @@ Victim buffers
 --------------
 
 An eviction holds a 512-bit victim buffer from its grant until its second
-write beat has left.
+write beat has entered the request register. With memory ready:
 
 =====  ==========================================
 cycle  eviction
@@ -171,14 +234,16 @@ cycle  eviction
 1      victim read granted, buffer taken
 2      macro read
 3      data registered at the macro output
-4      data in the buffer, first beat leaves
-5      second beat leaves
-6      buffer free for the next grant
+4      data into the buffer
+5      first beat into the request register
+6      second beat into the request register
+7      buffer free for the next grant
 =====  ==========================================
 
-A buffer thus serves one eviction every five cycles. Two buffers would allow
-40 evictions per 100 cycles, below the 50 that the memory port carries at two
-beats a context. Three buffers allow 60, so the port is the limit.
+A buffer thus serves one eviction every six cycles. Two buffers would allow
+33 evictions per 100 cycles, below the 50 that the memory port carries at two
+requests a context. Three buffers, taken and sent in turn, allow 50, so the
+port is the limit.
 
 Revision B0 hooks
 -----------------
@@ -201,19 +266,24 @@ Outline
 -------
 
 Utilization counts every standard cell (spares and taps included) and the
-macros, over the core area. We size the outline for 56%:
+macros, over the core area. We size the core for 56%.
+
+The height is set by a column of four macros with a strip of 24 um along the
+south edge, rounded up to a multiple of eight rows (2.16 um), so that the core
+top, and with it the macro pins, lies on the M4 track grid. The flow then
+takes the width from the synthesized cell area, with every flop counted as its
+scan flop, plus the spare groups and the taps, at 56%. In run 02:
 
 ================================  ============================================
 macros                            8 x 33.25 x 46.8 um = 12,449 um2
-standard cells                    9,500 um2 (plan estimate)
-core area                         (12,449 + 9,500) / 0.56 = 39,195 um2
-height                            4 x 46.8 um of macros + 25 um strip = 212.2 um
-width                             39,195 / 212.2 = 184.7, so 185 um
+height                            4 x 46.8 + 24 = 211.2 um, rounded up to
+                                  98 x 2.16 = 211.7 um
+core                              186.1 x 211.7 um = 39,397 um2
+standard cells, spares and taps   0.56 x 39,397 - 12,449 = about 9,600 um2
 ================================  ============================================
 
-The core is then 185 x 212.2 um, at 55.9%. This outline rests on the cell
-estimate. It is fixed from the first synthesis, where the measured cell area
-replaces the 9,500 um2, and joins the limits at RTL freeze.
+Run 02 reported 56.0% at the floorplan and 57.5% after placement, with bank 0
+at the top. The outline joins the limits at RTL freeze.
 
 Macros and regions
 ------------------
@@ -222,17 +292,19 @@ The macros form two columns, back to back, centred in the core and flush with
 its north edge. The four state macros sit in the west column in R0, pins
 facing west, and the four stack macros in the east column in MY, pins facing
 east. Bank b is in row b of both columns, bank 0 at the top. The columns span
-66.5 um, which leaves 59.25 um on each side.
+66.5 um, which leaves about 59.8 um on each side.
 
 The west region holds the step front end, the scoreboard, the replay queue
 next to S1 and the state-side bank registers, so ray payloads go straight into
 the state macros. The east region holds the link registers, the update skid
-buffer and the stack-side bank registers. The strip of 25 um along the whole
-south edge (4,625 um2) holds the victim and fill buffers and the memory port
-registers, and joins the two regions. The register block sits in the
-north-west corner. The crossbar crosses the macro field on M5 to M7 in two
+buffer and the stack-side bank registers. The strip of about 24.5 um along the
+whole south edge (about 4,560 um2) holds the victim and fill buffers and the
+memory port registers, and joins the two regions. The register block sits in
+the north-west corner. The crossbar crosses the macro field on M5 to M7 in two
 places, the state half of a dispatched context going east and the stack
-write data going east, since the macros block only M1 to M4.
+write data going east, since the macros block only M1 to M4. No fence holds
+the regions. In run 02 the placer put the tag unit east of the macros, and
+the S1 loop still met timing with ideal clocks.
 
 Pins
 ----
@@ -245,19 +317,19 @@ tracks (0.192 um) on a layer:
 =====  ==========================================  =====  ============  ===========
 edge   ports                                       bits   at 0.192 um   edge
 =====  ==========================================  =====  ============  ===========
-west   ``sh_``                                     388    74.5 um       212.2 um
-east   ``ix_``                                     916    175.9 um      212.2 um
-south  ``mem_``                                    557    106.9 um      185.0 um
-north  ``apb_`` (83), ``clk``, ``rst_n``,          118    22.7 um       2 x 59.25 um
+west   ``sh_``                                     388    74.5 um       211.7 um
+east   ``ix_``                                     916    175.9 um      211.7 um
+south  ``mem_``                                    557    106.9 um      186.1 um
+north  ``apb_`` (83), ``clk``, ``rst_n``,          118    22.7 um       2 x 59.8 um
        ``scan_en``, ``scan_in``, ``scan_out``
 =====  ==========================================  =====  ============  ===========
 
 The counts add every bit of the interface specification's port tables, 1,979
-in all. On the north edge the macro columns leave a corner of 59.25 um on each
-side. The APB pins (15.9 um) go in the north-west corner above the register
-block, ``clk`` and ``rst_n`` beside the state column, and the scan pins
-(6.3 um) in the north-east corner. Every edge fits on one layer, and the flow
-alternates M4 with M6 and M5 with M7 to halve the pin density per layer.
+in all. On the north edge the macro columns leave a corner on each side. The
+APB pins (15.9 um) go in the north-west corner above the register block,
+``clk`` and ``rst_n`` beside the state column, and the scan pins (6.3 um) in
+the north-east corner. Every edge fits on one layer, and the flow alternates
+M4 with M6 and M5 with M7 to halve the pin density per layer.
 
 Timing budgets
 ==============
@@ -324,20 +396,53 @@ to it.
 
 Every flop has a synchronous reset or none, because the ASAP7 scan flops have
 no asynchronous pins. Each reset is synchronized into its own domain by two
-flops. ``rst_n`` resets the whole ``clk`` domain, neighbours included, as the
-interface specification describes.
+flops, and ``rst_n`` is synchronized into ``apb_clk`` as well, so that the APB
+side knows when the core is down. ``rst_n`` resets the whole ``clk`` domain,
+neighbours included, as the interface specification describes.
 
 Configuration crosses from ``apb_clk`` to ``clk``, and status back, by a
-request and acknowledge handshake with the data held stable by the sender.
-Each side keeps a copy of the configuration with a valid bit that only its own
-reset clears. After a core reset, the core asks for the configuration and takes
-no step until it has arrived. After an APB reset, the APB side reloads its copy
-from the core. If the core has no valid copy at that time (it is in reset, or
-its copy is invalid), the APB side loads the reset values, answers accesses at
-once and sends those values to the core. So overlapping resets cannot leave
-each side waiting for the other. The status register that carries
-``EVICT_HIT`` keeps its spare bits on the synchronized path, and synthesis must
-keep those registers.
+four-phase request and acknowledge handshake in each direction, with the data
+held stable by the sender. The APB side pushes its copy of CTX_BASE and the
+write-one-to-clear mask after each write. The core sends a snapshot of its
+copy, its valid bit and the status bits again and again. Each side keeps a
+copy of the configuration with a valid bit that only its own reset clears.
+
+After a core reset, both handshakes wait 40 ``clk`` cycles. That is longer than
+three ``apb_clk`` periods, so the APB side has seen the snapshot request fall
+even after a very short reset, and an APB reset that overlapped it has
+withdrawn any push it launched. The snapshot then reports an invalid copy, the
+APB side pushes its own, and the core takes no step until it has arrived, up
+to about 102 ``clk`` cycles after the reset ends. After an APB reset, the APB
+side takes its copy from a fresh snapshot. If the core has no valid copy at
+that time (it is in reset, or its copy is invalid), the APB side loads the
+reset values, answers accesses at once and sends those values to the core. So
+overlapping resets cannot leave each side waiting for the other. In normal
+operation a write reaches the core within three ``apb_clk`` cycles, and STATUS
+follows the core within 11. The status register that carries ``EVICT_HIT``
+keeps its spare bits on the synchronized path, and synthesis must keep those
+registers.
+
+``apb_prdata`` and ``apb_pslverr`` are registered in the setup phase and in any
+wait state, because the 5 ns input and output budgets leave no time for the
+read multiplexer. In run 01 the combinational read path missed by about
+200 ps. ``apb_pready`` follows the valid copy one cycle late, so that the read
+register has sampled the valid copy before an access can complete.
+
+Known limitation of A0
+----------------------
+
+A write that completes less than about four ``apb_clk`` cycles before an APB
+reset can be lost. A write that finds the push handshake
+busy with an earlier write stays pending on the APB side until that handshake
+is done, which takes about five cycles. An APB reset in that time clears the
+pending push, the core never sees the write, and the reload then brings back
+the core's older value. The two copies agree again, but on the older values,
+and the write (a new CTX_BASE or a clear of a STATUS bit) is gone without an
+error. A write on an idle handshake is pushed
+in the next cycle and reaches the core even when the reset follows at once.
+Software that resets the APB side alone must wait four ``apb_clk`` cycles after
+its last write. The interface specification states the limitation in
+section Resets.
 
 Power grid
 ==========
@@ -356,6 +461,7 @@ run, about 30 mW of standard cells, or about 110 mA per rail. Each macro draws
 density, so the M5 straps over the macros are twice as dense (2.7 um pitch)
 as over the cells (5.4 um).
 
+
 Clock tree
 ==========
 
@@ -367,16 +473,22 @@ and the read path into S3 gains the same 40 ps. The clock-tree run reports the
 macro clock arrival and the hold buffers that remain.
 
 Clock gates (ICG, test enable tied to ``scan_en``) sit on the wide registers:
-the link output buffer, the victim and fill buffers, the update skid buffer,
-the bank write-data registers and the replay queue entries. The step-priority
-and ``EVICT_HIT`` flops are on ungated leaves.
+the step skid buffer and S0 register, the status hit slots, the link output
+buffer, the victim and fill buffers, the memory write-data register, the
+update skid buffer, the bank write-data registers, the replay register and the
+replay queue entries. The step-priority and ``EVICT_HIT`` flops are on ungated
+leaves.
 
 Scan and spares
 ===============
 
-Scan is full mux-D. Chains 0 to 14 hold the ``clk`` registers and chain 15 the
-``apb_clk`` registers, balanced in length and stitched by placement.
-``scan_en`` gets its own buffer tree.
+Scan is full mux-D. There are 16 chains, stitched by placement: chains 0 to 14
+hold the ``clk`` registers and chain 15 the ``apb_clk`` registers, and the
+``clk`` chains are balanced in length. In run 02 the ``clk`` chains held 1,179
+or 1,180 flops each and the ``apb_clk`` chain 94. The kit's scan flop has only
+an inverted output, so the chains invert at every flop, and the chain report
+gives each chain's length and whether it inverts as a whole. ``scan_en`` gets
+its own buffer tree.
 
 A spare group (two NAND2, two NOR2, two inverters, an AO22, an OA22, a scan
 flop and a tie-low cell, about 4 um long) must lie within 25 um of every
@@ -386,22 +498,23 @@ group:
 
     p = (25 - 4) x sqrt(2) = 29.7 um
 
-On 185 x 212.2 um that is a grid of 7 x 8 = 56 groups. A group whose point
+On 186.1 x 211.7 um that is a grid of 7 x 8 = 56 groups. A group whose point
 falls on a macro column is placed beside it, where the instances are. B0
 needs about 20 gates for the four aging flops next to S1 and six for the sticky
 flag at the core side of the status register, so 9 more groups go around the
 step-priority flops and 4 around the ``EVICT_HIT`` flop, 69 in all. The spare
-flops hang on the ungated ``clk`` net and join the chains.
+flops hang on the ungated ``clk`` net and join the chains. Run 02 placed the
+69 groups with no cell farther than 20.0 um from one.
 
 Protocol models
 ===============
 
-Two Murphi models under ``model/`` were written from this plan before the
-scoreboard RTL, and ``make model`` runs them (outside CI). Both check
-ownership (a handle in at most one way, no pinned context evicted or reused),
-data (a fill returns the last context written, a read returns the last
-context written, including the committed hit), order (statuses of one handle
-in arrival order, replays in arrival order) and deadlock.
+Two Murphi models under ``model/`` were written from the first version of this
+plan, before the scoreboard RTL, and ``make model`` runs them (outside CI).
+Both check ownership (a handle in at most one way, no pinned context evicted
+or reused), data (a fill returns the last context written, a read returns the
+last context written, including the committed hit), order (statuses of one
+handle in arrival order, replays in arrival order) and deadlock.
 
 * The message model covers steps, updates, evictions, fills, replays and the
   memory port as atomic messages, on one set of two ways, three handles, a
@@ -409,7 +522,7 @@ in arrival order, replays in arrival order) and deadlock.
   every accepted step can still be answered from every state.
 * The pipeline model runs S0 to S3 of one bank cycle by cycle, with the tags,
   counts, replay holds, reservations, the commit merge, the link and victim
-  buffers and the queue, and only the stalls and bypasses stated here. The
+  buffers and the queue, and only the stalls and bypasses of that plan. The
   step-priority flop may be set after any step that lost to an update, which
   covers A0 and B0.
 
@@ -417,30 +530,40 @@ The pipeline model found one fault in the first version of this plan. A commit
 was granted in slot t, an update unpinned another way of the bank in t+1, and
 a fill whose data was waiting for a victim took that way with a victim read in
 t+2. Its fill write then went into t+3, the slot reserved for the commit's
-merged write, and the committed hit was lost. A victim read now needs slot t+1
-to be free. The model also showed
-that write data selected by presence alone loses a commit's merged write to a
-proceed of the same handle waiting behind it, not only to updates.
+merged write, and the committed hit was lost. The model also showed that write
+data selected by presence alone loses a commit's merged write to a proceed of
+the same handle waiting behind it, not only to updates.
 
 Writing the models also fixed these points, which the sections above state:
 
 * the victim buffer takes its handle at the grant, so the victim is in transit
   from then
-* the fill requests its bank only when a way can be taken
+* an init that needs a victim waits while its bank's next slot is already
+  reserved, not only while no victim buffer is free
+* only an update that meets a reserved slot waits, and updates in slots t+1
+  and t+2 of a commit go ahead
+* a step to a handle with a commit write pending stalls and is not answered
+  busy, and a way with a commit write pending is not a victim
 * an init or abort to a resident handle that still has queued steps is busy
 * status slots are taken in S1 order
 * the update skid buffer has two entries
 
+The RTL then changed how a miss gets its way. In the models, as in the first
+plan, the fill engine takes a way only when its data is in, and a fill that
+needs a victim reads it with slot t+1 reserved for its write. The RTL takes the
+way, the fill slot and the victim at S1, and writes the fill later in a slot
+of its own, so the fault above cannot arise there. The models do not cover the
+queueing of a miss without a way, its retries or the fill list. The testbench
+exercises them, in ``test=queue_full`` above all.
+
 The cuts keep each run under five minutes. Both models keep at most one node
-fetch outstanding per context and give the data as two bits (closest hit and SP), with the
-state row folded into the stack row, so only the order of the two write beats
-is kept. Update errors, resets, APB and the status queue's backpressure are
-left out. The message model's queue has two entries. With three it reached
-23,178,225 states and no error, but took 12 minutes with its progress check.
-The pipeline model's memory is always ready and answers a read in one cycle,
-a commit always carries a hit closer than an init's, aborts go only to live
-handles, and its progress is checked as freedom from deadlock, because the
-stronger check took over five minutes there.
+fetch outstanding per context and give the data as two bits (closest hit and
+SP), with the state row folded into the stack row, so only the order of the
+two write beats is kept. Update errors, resets, APB and the status queue's
+backpressure are left out. The pipeline model's memory is always ready and
+answers a read in one cycle, a commit always carries a hit closer than an
+init's, aborts go only to live handles, and its progress is checked as freedom
+from deadlock, because the stronger check took over five minutes there.
 
 Verification
 ============
