@@ -196,8 +196,11 @@ Init and abort never read memory and never join the replay queue. A queued
 proceed or commit waits until its context has been read back into a way. All
 queued steps of one handle are then replayed in arrival order, before any newer
 step to that handle, and the way is not evicted until the last of them has been
-replayed. Replays go ahead of new steps, and the order between handles is
-free. A proceed or commit to a handle that has never been initialized, or
+replayed. A step counts as queued from its lookup, not from its transfer at
+the port. A step that still waits in the front end when the last queued step
+of its handle has been replayed does not hold the way, so the context may be
+evicted and filled again before that step is looked up. Replays go ahead of
+new steps, and the order between handles is free. A proceed or commit to a handle that has never been initialized, or
 whose context was aborted, reads whatever memory holds at the handle's address.
 Its outcome is undefined, and software must not send one.
 
