@@ -115,7 +115,6 @@ package rqc_bench_pkg;
     int              lower_distance_percent;
     int              backlog_limit;
     bit              eager;
-    int unsigned     next_id;
 
     function new(rqc_scoreboard board, rqc_random random);
       this.board = board;
@@ -127,7 +126,6 @@ package rqc_bench_pkg;
       lower_distance_percent = 30;
       backlog_limit = 24;
       eager = 0;
-      next_id = 0;
     endfunction
 
     function void reset();
@@ -183,7 +181,7 @@ package rqc_bench_pkg;
       distance = board.model.distance(held_one.handle);
       if (random.percent(lower_distance_percent) && distance != 0) distance = distance - 32'(random.below(int'(distance[30:8]) + 1));
 
-      request.id = next_id++;
+      request.id = 0;
       request.handle = held_one.handle;
       request.way = held_one.way;
       request.retire = retire;
@@ -191,7 +189,7 @@ package rqc_bench_pkg;
       request.sp = (held_one.next_count == 0 && random.percent(sp_zero_percent)) ? 0 : random.range(1, MAX_SP);
       request.row = new_stack(random, request.sp, distance, random.percent(50) ? board.model.primitive_index(held_one.handle) :
                               24'(random.word()));
-      request.reserved = {random.word(), random.word(), random.word(), random.word()};
+      request.reserved = 108'({random.word(), random.word(), random.word(), random.word()});
       request.expect_drop = 0;
       request.after_step = -1;
       request.with_step = -1;
@@ -235,7 +233,6 @@ package rqc_bench_pkg;
     int            init_weight;
     int            abort_weight;
     bit            allow_open_outcomes;
-    int unsigned   next_id;
 
     function new(rqc_scoreboard board, rqc_random random);
       this.board = board;
@@ -245,7 +242,6 @@ package rqc_bench_pkg;
       init_weight = 12;
       abort_weight = 6;
       allow_open_outcomes = 0;
-      next_id = 0;
     endfunction
 
     function void use_sets(int sets, int tags);

@@ -43,7 +43,7 @@ module rqc_mem_model (
 
   function automatic int pick(int low, int high);
     if (high <= low) return low;
-    return low + int'(step_random() % 64'(high - low + 1));
+    return low + int'(step_random() % 64'(longint'(high) - longint'(low) + 1));
   endfunction
 
   // Rows never written read as noise, so no result can rest on them

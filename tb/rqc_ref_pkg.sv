@@ -17,9 +17,10 @@ package rqc_ref_pkg;
   // An update can wait behind the second cycle of a commit or an evicting init, and a
   // freed, evicted or filled way settles some cycles after the transfer that the bench
   // sees. Outcomes that depend on these edges are loose for this many cycles.
-  localparam int UPDATE_WINDOW = 8;
-  localparam int EVICT_SLACK = 4;
-  localparam int FILL_SLACK = 16;
+  localparam longint unsigned UPDATE_WINDOW = 8;
+  localparam longint unsigned EVICT_SLACK = 4;
+  localparam longint unsigned FILL_SLACK = 16;
+  localparam int unsigned REQUEST_IDLE_SETTLED = 16;
 
   localparam logic [1:0] OP_INIT = 2'd0;
   localparam logic [1:0] OP_PROCEED = 2'd1;
@@ -287,9 +288,10 @@ package rqc_ref_pkg;
 
   // Rows that an eviction may carry while steps of its handle are possibly queued
   class rqc_snapshot;
-    int           handle;
-    logic [255:0] stack_row;
-    logic [5:0]   entry_known;
+    int              handle;
+    logic [255:0]    stack_row;
+    logic [5:0]      entry_known;
+    longint unsigned taken_cycle;
   endclass
 
   class rqc_scoreboard;
@@ -325,6 +327,7 @@ package rqc_ref_pkg;
     bit              eviction_stack_seen[HANDLES];
     longint unsigned last_ctx_ready_low;
     longint unsigned last_status_ready_low;
+    int unsigned     request_idle_cycles;
     int              context_way_owner[SET_COUNT][WAYS];
     int              eviction_credit[SET_COUNT];
 
@@ -378,6 +381,7 @@ package rqc_ref_pkg;
       status_changed_at = 0;
       last_ctx_ready_low = 0;
       last_status_ready_low = 0;
+      request_idle_cycles = 0;
       core_reset();
     endfunction
 
@@ -456,8 +460,9 @@ package rqc_ref_pkg;
 
     // A victim is chosen when the set is full, but its writes can leave much later, after a
     // way was freed. Evictions are therefore allowed up to the highest excess since the set
-    // last had nothing in flight.
+    // last had nothing in flight while no memory request was waiting to be offered.
     function bit set_settled(int set);
+      if (request_idle_cycles < REQUEST_IDLE_SETTLED) return 0;
       for (int tag = 0; tag < TAGS_PER_SET; tag++) begin
         int handle;
         handle = handle_of(set, tag);
@@ -732,6 +737,7 @@ package rqc_ref_pkg;
       snapshot.handle = handle;
       snapshot.stack_row = model.stack_row[handle];
       snapshot.entry_known = model.entry_known[handle];
+      snapshot.taken_cycle = cycle;
       snapshots.push_back(snapshot);
     endfunction
 
@@ -754,7 +760,7 @@ package rqc_ref_pkg;
       tag = data[7:3];
       distance = data[39:8];
       primitive_index = data[63:40];
-      if (code <= CODE_BUSY) statuses_seen[code]++;
+      if (code <= CODE_BUSY) statuses_seen[code[1:0]]++;
       seen = $sformatf("status %s tag %0d distance 0x%08x primitive_index 0x%06x", code_name(code), tag, distance, primitive_index);
 
       if (code > CODE_BUSY) begin
@@ -963,8 +969,10 @@ package rqc_ref_pkg;
     function bit stack_candidate(int handle, logic [255:0] row, output bit from_snapshot);
       from_snapshot = 0;
       if (model.stack_matches(handle, row)) return 1;
+      // A fill after the snapshot means its steps were queued, and they are replayed before any
+      // later eviction, which must then carry them
       foreach (snapshots[index]) begin
-        if (snapshots[index].handle != handle) continue;
+        if (snapshots[index].handle != handle || filled_cycle[handle] > snapshots[index].taken_cycle) continue;
         if (((row ^ snapshots[index].stack_row) & entry_mask(snapshots[index].entry_known)) == '0) begin
           from_snapshot = 1;
           return 1;
@@ -1022,7 +1030,12 @@ package rqc_ref_pkg;
         end
         if (!model.live[handle] && !ambiguous[handle])
           fail($sformatf("eviction write of handle 0x%03x, which has no context", handle));
-        if (model.fetch_count[handle] > 0 && !(pinned_by_queued[handle] && filled_cycle[handle] <= pinned_cycle[handle]))
+        if (model.fetch_count[handle] > 0 && pinned_by_queued[handle] && filled_cycle[handle] > pinned_cycle[handle] &&
+            context_owed(handle))
+          fail($sformatf("eviction write of handle 0x%03x after its fill, before its queued proceed was replayed",
+                         handle));
+        else if (model.fetch_count[handle] > 0 &&
+                 !(pinned_by_queued[handle] && filled_cycle[handle] <= pinned_cycle[handle]))
           fail($sformatf("eviction write of handle 0x%03x, which is pinned with count %0d", handle,
                          model.fetch_count[handle]));
         refresh_credit(set);

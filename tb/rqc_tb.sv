@@ -514,7 +514,10 @@ module rqc_tb;
       if (have) void'(update_queue.pop_front());
     end else if (auto_updates) begin
       have = iu.next_update(traffic == TRAFFIC_HITS ? step_bank : -1, request);
-      if (have) board.updates_planned[request.handle]++;
+      if (have) begin
+        request.id = next_update_id++;
+        board.updates_planned[request.handle]++;
+      end
     end
     if (!have) return;
     update_current = request;
@@ -595,6 +598,8 @@ module rqc_tb;
       status_taken = sh_status_valid === 1'b1 && sh_status_ready === 1'b1;
       request_taken = mem_req_valid === 1'b1 && mem_req_ready === 1'b1;
       beat_taken = mem_rsp_valid === 1'b1 && mem_rsp_ready === 1'b1;
+      if (mem_req_valid === 1'b1) board.request_idle_cycles = 0;
+      else if (board.request_idle_cycles < 1000) board.request_idle_cycles++;
       if (sh_step_valid === 1'b1) step_offers++;
       if (ix_upd_valid === 1'b1) update_offers++;
       if (ix_ctx_ready !== 1'b1) board.last_ctx_ready_low = cycle;
@@ -916,7 +921,7 @@ module rqc_tb;
     request.start = start;
     request.sp = sp;
     request.row = new_stack(random, sp, distance, 24'(random.word()));
-    request.reserved = {random.word(), random.word(), random.word(), random.word()};
+    request.reserved = 108'({random.word(), random.word(), random.word(), random.word()});
     request.expect_drop = !board.model.update_applies(handle, request.way, sp, retire, start);
     request.after_step = -1;
     request.with_step = -1;
@@ -965,6 +970,11 @@ module rqc_tb;
 
   task automatic idle(input int cycles);
     repeat (cycles) @(posedge clk);
+  endtask
+
+  // Lets the last update act, so that the next step's outcome no longer depends on its timing
+  task automatic wait_update_window();
+    idle(int'(UPDATE_WINDOW) + 2);
   endtask
 
   task automatic drain(input int limit = 20000);
@@ -1263,7 +1273,7 @@ module rqc_tb;
       absent.push_back(handles[0]);
       resident.push_back(handles[1]);
     end
-    idle(UPDATE_WINDOW + 2);
+    wait_update_window();
     drain();
 
     // The misses are offered back to back, so every queue entry is written in a busy cycle
@@ -1336,7 +1346,7 @@ module rqc_tb;
     do_update(handles[0], 1, 0, 3);
     step_expect(OP_INIT, spare, CODE_BUSY);
     do_update(handles[0], 1, 0, 5);
-    idle(UPDATE_WINDOW + 2);
+    wait_update_window();
 
     // The freed way takes the next init without an eviction
     step_expect(OP_INIT, spare, CODE_OK);
@@ -1357,13 +1367,13 @@ module rqc_tb;
       foreach (others[index]) pin(others[index]);
       release_context(handles[WAYS - 1], 4);
       foreach (others[index]) release_context(others[index], 4);
-      idle(UPDATE_WINDOW + 2);
+      wait_update_window();
       step_expect(OP_PROCEED, handles[WAYS - 1], CODE_SENT);
       foreach (others[index]) step_expect(OP_PROCEED, others[index], CODE_SENT);
       wait_context(handles[WAYS - 1]);
       foreach (others[index]) wait_context(others[index]);
       foreach (others[index]) release_context(others[index], 0);
-      idle(UPDATE_WINDOW + 2);
+      wait_update_window();
       foreach (others[index]) step_expect(OP_PROCEED, others[index], CODE_DONE);
     end
 
@@ -1372,7 +1382,7 @@ module rqc_tb;
     do_update(handles[1], 0, 2, 2);
     step_expect(OP_COMMIT, handles[1], CODE_BUSY);
     do_update(handles[1], 3, 0, 0);
-    idle(UPDATE_WINDOW + 2);
+    wait_update_window();
     step_expect(OP_INIT, handles[1], CODE_OK);
     step_expect(OP_PROCEED, handles[1], CODE_SENT);
     wait_context(handles[1]);
@@ -1380,6 +1390,40 @@ module rqc_tb;
     foreach (handles[index]) release_context(handles[index], 1 + index);
     release_context(spare, 0);
     step_expect(OP_PROCEED, spare, CODE_DONE);
+    drain();
+
+    // Every way of every set pinned and all but one per set aborted: the one left, released,
+    // must stay resident. The way left moves from set to set and from round to round, so
+    // that every way holds a pending abort while ways of every number are released.
+    for (int round = 0; round < WAYS; round++) begin
+      core_reset(8);
+      wait_core_ready();
+      handles.delete();
+      for (int set = 0; set < SET_COUNT; set++) begin
+        for (int tag = 0; tag < WAYS; tag++) handles.push_back(handle_of(set, tag));
+      end
+      foreach (handles[index]) void'(queue_step(OP_INIT, handles[index]));
+      drain();
+      foreach (handles[index]) void'(queue_step(OP_PROCEED, handles[index]));
+      drain();
+      foreach (handles[index]) begin
+        if (index % WAYS != (index / WAYS + round) % WAYS) void'(queue_step(OP_ABORT, handles[index]));
+      end
+      drain();
+      foreach (handles[index]) begin
+        if (index % WAYS == (index / WAYS + round) % WAYS) queue_update(make_update(handles[index], 1, 0, 2));
+      end
+      drain();
+      wait_update_window();
+      foreach (handles[index]) begin
+        if (index % WAYS != (index / WAYS + round) % WAYS) continue;
+        if (board.location[handles[index]] != LOC_RESIDENT)
+          board.fail($sformatf("handle 0x%03x left its way without an abort", handles[index]));
+        void'(queue_step(OP_PROCEED, handles[index]));
+      end
+      drain();
+    end
+    foreach (handles[index]) if (board.model.fetch_count[handles[index]] > 0) queue_update(make_update(handles[index], 1, 0, 1));
     drain();
   endtask
 
@@ -1391,7 +1435,7 @@ module rqc_tb;
     pin(handles[0]);
     do_update(handles[0], 1, 0, sp);
     for (int tag = 1; tag < WAYS; tag++) pin(handles[tag]);
-    idle(UPDATE_WINDOW + 2);
+    wait_update_window();
     init_handle(handles[WAYS]);
     drain();
     if (board.location[handles[0]] != LOC_ABSENT) board.fail("the only unpinned context of a set was not evicted");
@@ -1399,7 +1443,7 @@ module rqc_tb;
 
   task automatic release_all(input int handles[$], input int sp);
     foreach (handles[index]) release_context(handles[index], sp);
-    idle(UPDATE_WINDOW + 2);
+    wait_update_window();
   endtask
 
   // Eviction and fill of one handle, and the cases around them
@@ -1461,14 +1505,14 @@ module rqc_tb;
     first = handles[0];
     pin(handles[WAYS]);
     release_context(handles[1], 2);
-    idle(UPDATE_WINDOW + 2);
+    wait_update_window();
     handles.push_back(handle_in(bank, set, WAYS + 1));
     init_handle(handles[WAYS + 1]);
     drain();
     second = handles[1];
     if (board.location[second] != LOC_ABSENT) board.fail("the second chosen context was not evicted");
     step_expect(OP_ABORT, handles[WAYS + 1], CODE_OK);
-    idle(UPDATE_WINDOW + 2);
+    wait_update_window();
     id = queue_commit(first, board.model.distance(first) >> 2, 24'h00c0de);
     void'(queue_commit(first, board.model.distance(first) >> 3, 24'h00beef));
     proceed_id = queue_step(OP_PROCEED, second);
@@ -1503,6 +1547,38 @@ module rqc_tb;
     wait_answered(proceed_id);
     expect_code(id, CODE_OK);
     expect_code(proceed_id, CODE_DONE);
+    release_all(handles, 1);
+    drain();
+
+    // A proceed that joins the queue while its handle's fill is in flight keeps the filled
+    // way, although another handle of the set waits for one
+    bank = (bank + 1) % 4;
+    evict_first(bank, set, 4, handles);
+    first = handles[0];
+    pin(handles[WAYS]);
+    release_context(handles[1], 2);
+    wait_update_window();
+    handles.push_back(handle_in(bank, set, WAYS + 1));
+    init_handle(handles[WAYS + 1]);
+    drain();
+    second = handles[1];
+    step_expect(OP_ABORT, handles[WAYS + 1], CODE_OK);
+    wait_update_window();
+    if (board.location[first] != LOC_ABSENT || board.location[second] != LOC_ABSENT)
+      board.fail("the two chosen contexts were not both in memory");
+    id = queue_commit(first, board.model.distance(first) >> 1, 24'h00f00d);
+    waited = 0;
+    while (board.location[first] != LOC_FILLING && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    proceed_id = queue_step(OP_PROCEED, first);
+    void'(queue_commit(second, board.model.distance(second) >> 1, 24'h00cafe));
+    wait_answered(proceed_id);
+    expect_code(proceed_id, CODE_SENT);
+    wait_context(first);
+    release_context(first, 2);
+    drain();
     release_all(handles, 1);
     drain();
   endtask
@@ -1583,7 +1659,7 @@ module rqc_tb;
       expect_code(id, CODE_SENT);
       wait_context(target);
       release_context(target, 0);
-      idle(UPDATE_WINDOW + 2);
+      wait_update_window();
       step_expect(OP_PROCEED, target, CODE_DONE);
       drain();
     end
@@ -1593,7 +1669,7 @@ module rqc_tb;
     init_handle(other);
     pin(other);
     release_context(other, 0);
-    idle(UPDATE_WINDOW + 2);
+    wait_update_window();
     void'(queue_commit(other, board.model.distance(other) >> 1, 24'h5a5a5a));
     id = queue_step(OP_PROCEED, other);
     wait_answered(id);
@@ -1613,7 +1689,7 @@ module rqc_tb;
       foreach (neighbours[index]) init_handle(neighbours[index]);
       pin(neighbours[0]);
       release_context(neighbours[0], 0);
-      idle(UPDATE_WINDOW + 2);
+      wait_update_window();
       step_expect(OP_PROCEED, neighbours[1], CODE_SENT);
       step_expect(OP_PROCEED, neighbours[2], CODE_SENT);
       step_expect(OP_PROCEED, neighbours[0], CODE_DONE);
@@ -1621,7 +1697,7 @@ module rqc_tb;
       wait_context(neighbours[2]);
       release_context(neighbours[1], 0);
       release_context(neighbours[2], 6);
-      idle(UPDATE_WINDOW + 2);
+      wait_update_window();
       step_expect(OP_PROCEED, neighbours[0], CODE_DONE);
       step_expect(OP_PROCEED, neighbours[1], CODE_DONE);
       step_expect(OP_PROCEED, neighbours[2], CODE_SENT);
@@ -1642,7 +1718,7 @@ module rqc_tb;
     expect_code(id, CODE_SENT);
     drain();
     release_context(other, 2);
-    idle(UPDATE_WINDOW + 2);
+    wait_update_window();
     void'(queue_step(OP_INIT, other));
     void'(queue_commit(other, 32'h4000_0000, 24'h111111));
     void'(queue_commit(other, 32'h3f80_0000, 24'h222222));
@@ -1654,7 +1730,7 @@ module rqc_tb;
     expect_code(id, CODE_SENT);
     drain();
     release_context(other, 1);
-    idle(UPDATE_WINDOW + 2);
+    wait_update_window();
     void'(queue_step(OP_INIT, other));
     void'(queue_step(OP_ABORT, other));
     void'(queue_step(OP_INIT, other));
@@ -1772,7 +1848,7 @@ module rqc_tb;
     pin(freed);
     step_expect(OP_ABORT, freed, CODE_OK);
     release_context(freed, 1);
-    idle(UPDATE_WINDOW + 2);
+    wait_update_window();
     expect_update_error(freed, 1, 0, 2, 0, freed);
 
     // Nothing changed: the counts and rows are as before the dropped updates
