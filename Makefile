@@ -182,7 +182,7 @@ views: final
 signoff: gds
 	@status=0; \
 	$(SIGNOFF) run signoff/rqc.toml --out $(SIGNOFF_OUT) > $(PNR_DIR)/signoff.log 2>&1 || status=1; \
-	grep -E '^(FAIL|OPEN|ERROR|SIGNOFF)|: FAIL' $(PNR_DIR)/signoff.log | tail -n 60; \
+	grep -E '^(FAIL|ERROR|SIGNOFF)|^ +(fail|error) ' $(PNR_DIR)/signoff.log; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(PNR_DIR)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck-rtl || status=1; \

@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
 # puts the core top on the M4 track grid, so the SRAM pins land on tracks.
 set margin 2.16
 set strip_height 24.0
-set rows [expr {8 * int(ceil((4 * $sram_height + $strip_height) / (8 * $row_height)))}]
+set rows [expr {8 * int(ceil((4 * $sram_height + 3 * $sram_gap_y + $strip_height) / (8 * $row_height)))}]
 set core_height [expr {$rows * $row_height}]
 
 set die_height [expr {$core_height + 2 * $margin}]
@@ -71,7 +71,8 @@ set die_height [expr {$core_height + 2 * $margin}]
 # meeting at the core centre. Bank 0 is the top row.
 proc build_floorplan {core_width} {
     global block margin core_height die_width die_height platform site_width sram_width sram_height
-    global state_macro stack_macro macros sram_pin_halo sram_halo_y column_west column_east column_bottom core_top
+    global state_macro stack_macro macros sram_pin_halo sram_halo_y sram_gap_x sram_gap_y
+    global column_west column_east column_bottom core_top
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_R"} {
             odb::dbInst_destroy $inst
@@ -90,9 +91,9 @@ proc build_floorplan {core_width} {
     set core_top [microns [$core yMax]]
     set centre [expr {([microns [$core xMin]] + [microns [$core xMax]]) / 2}]
     set west_x [expr {$site_width * floor(($centre - $sram_width) / $site_width)}]
-    set east_x [expr {$site_width * ceil(($west_x + $sram_width) / $site_width)}]
+    set east_x [expr {$site_width * ceil(($west_x + $sram_width + $sram_gap_x) / $site_width)}]
     for {set bank 0} {$bank < 4} {incr bank} {
-        set y [expr {$core_top - ($bank + 1) * $sram_height}]
+        set y [expr {$core_top - ($bank + 1) * $sram_height - $bank * $sram_gap_y}]
         place_macro -macro_name [$state_macro($bank) getName] -location [list $west_x $y] -orientation R0 -exact
         place_macro -macro_name [$stack_macro($bank) getName] -location [list $east_x $y] -orientation MY -exact
     }
@@ -101,7 +102,7 @@ proc build_floorplan {core_width} {
     }
     set column_west $west_x
     set column_east [expr {$east_x + $sram_width}]
-    set column_bottom [expr {$core_top - 4 * $sram_height}]
+    set column_bottom [expr {$core_top - 4 * $sram_height - 3 * $sram_gap_y}]
 
     # Halos: room on the pin edges for the escapes of 523 pins a macro, a row gap elsewhere
     tapcell -distance 25 \
@@ -136,12 +137,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
 puts [format "Outline: cells %.0f, scan %.0f, spares %.0f, taps %.0f, macros %.0f um2; core %.2f x %.2f um" \
     $cell_area $scan_growth $spare_area $tap_area $macro_area $core_width $core_height]
 
-# Keep M1 to M3 out of the pin halos, so that the escapes on M4 are not crossed below
+# Keep M1 to M3 out of the pin halos, so that the escapes on M4 are not crossed below. The
+# keep-outs run on to the die edge, since one that ended on the core edge cut the top M2 rail
+# lengthwise and broke its end-of-line rule.
 foreach {left right} [list [expr {$column_west - $sram_pin_halo}] $column_west $column_east [expr {$column_east + $sram_pin_halo}]] {
     foreach layer {M1 M2 M3} {
         odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
             [expr {round($left * $dbu)}] [expr {round(($column_bottom - $sram_halo_y) * $dbu)}] \
-            [expr {round($right * $dbu)}] [expr {round($core_top * $dbu)}]
+            [expr {round($right * $dbu)}] [expr {round(($core_top + $margin) * $dbu)}]
     }
 }
 

@@ -5,6 +5,12 @@ set target_utilization 0.56
 set sram_pin_halo 5.4
 set sram_halo_y 1.08
 
+# The SRAMs block M1 to M4 up to their edges, where wide metal on M4 needs 0.072 um of
+# spacing, so the back-to-back columns and the banks of a column stand a little apart. The
+# gap between banks is six M4 tracks, so that the pins stay on the track grid.
+set sram_gap_x 0.08
+set sram_gap_y 0.288
+
 # Routing: signals on M2 to M7, supply mesh on M8 and M9 with block pins on M9
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -51,7 +51,7 @@ proc spare_group_area {} {
 proc place_spare_group {index x y clock} {
     global spare_cells
     set block [ord::get_db_block]
-    set tie [odb::dbNet_create $block spare${index}_tie]
+    set tie [odb::dbNet_create $block spare${index}_low]
     set cells {}
     foreach {kind master} $spare_cells {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] spare${index}_$kind]

@@ -99,7 +99,7 @@ foreach inst $macros {
         fault "$name: no bank number"
         continue
     }
-    set top [expr {[$core yMax] - $bank * [[$inst getMaster] getHeight]}]
+    set top [expr {[$core yMax] - $bank * ([[$inst getMaster] getHeight] + round($sram_gap_y * $dbu))}]
     if {[$box yMax] != $top} {
         fault "$name: top edge at [um [$box yMax]] um, expected [um $top] um for row $bank"
     }
@@ -130,7 +130,7 @@ foreach inst $macros {
 foreach bank [array names state_edge] {
     if {![info exists stack_edge($bank)]} continue
     set gap [expr {$stack_edge($bank) - $state_edge($bank)}]
-    if {$gap < 0 || $gap >= $site} {
+    if {$gap < round($sram_gap_x * $dbu) || $gap >= round($sram_gap_x * $dbu) + $site} {
         fault "bank $bank: the columns are [um $gap] um apart, not back to back"
     }
 }

@@ -1,0 +1,209 @@
+# Clock tree report: latency and skew of the registers, SRAM clock lead, port registers, hold cells
+
+# Late arrival of the rising clock edge at a pin, in ps, or "" where the clock does not reach it
+proc clock_arrival {pin scene {clock clk}} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {[regexp "\\($clock \\^\\) r \[-0-9.]+:(\[-0-9.]+)" $text -> late]} {
+        return $late
+    }
+    return ""
+}
+
+proc is_register_master {name} {
+    return [regexp {^(DFF|SDF|DHL|DLL)} $name]
+}
+
+# Register clock pins of a clock; clock gates and macros are no registers of the tree
+proc register_clock_pins {clock} {
+    set found {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[is_register_master [[[$pin instance] cell] name]]} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Registers whose outputs reach the data inputs of an instance through combinational cells
+proc fanin_registers {inst {depth 6}} {
+    set found [dict create]
+    set queue {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+            lappend queue [list [$iterm getNet] 0]
+        }
+    }
+    set seen [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net level
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set driver [driver_iterm $net]
+        if {$driver eq ""} continue
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[is_register_master $master]} {
+            dict set found [$source getName] 1
+        } elseif {$level < $depth && ![string match TIE* $master]} {
+            foreach iterm [$source getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend queue [list [$iterm getNet] [expr {$level + 1}]]
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Registers next to the ports: the first behind each data input, the last before each output
+proc port_registers {{depth 4}} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set name [$bterm getName]
+        if {$name in {clk apb_clk rst_n apb_rst_n scan_en} || [string match scan_* $name]} continue
+        if {[$bterm getIoType] eq "INPUT"} {
+            set queue [list [list $net 0]]
+            set seen [dict create]
+            while {[llength $queue]} {
+                set queue [lassign $queue entry]
+                lassign $entry current level
+                if {[dict exists $seen [$current getName]]} continue
+                dict set seen [$current getName] 1
+                foreach iterm [$current getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[is_register_master $master]} {
+                        dict set found [$inst getName] 1
+                    } elseif {$level < $depth && ![[$inst getMaster] isBlock]} {
+                        foreach output [$inst getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                lappend queue [list [$output getNet] [expr {$level + 1}]]
+                            }
+                        }
+                    }
+                }
+            }
+        } else {
+            set current $net
+            for {set level 0} {$level <= $depth} {incr level} {
+                set driver [driver_iterm $current]
+                if {$driver eq ""} break
+                set inst [$driver getInst]
+                if {[is_register_master [[$inst getMaster] getName]]} {
+                    dict set found [$inst getName] 1
+                    break
+                }
+                set input [lindex [lmap iterm [$inst getITerms] {
+                    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                    set iterm
+                }] 0]
+                if {$input eq ""} break
+                set current [$input getNet]
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Scenes of the mode that the report judges
+proc report_scenes {} {
+    return [lsearch -all -inline -glob $::scenes func_*]
+}
+
+# The report: one line a figure, then a table for each SRAM
+proc write_clock_report {file {hold_cells -1}} {
+    set block [ord::get_db_block]
+    set out [open $file w]
+    foreach clock {clk apb_clk} {
+        set pins [register_clock_pins $clock]
+        puts $out [format "%s_registers %d" $clock [llength $pins]]
+        foreach scene [report_scenes] {
+            set times {}
+            foreach pin $pins {
+                set time [clock_arrival $pin $scene $clock]
+                if {$time ne ""} {
+                    lappend times $time
+                }
+            }
+            if {![llength $times]} {
+                error "clock report: $clock reaches no register in $scene"
+            }
+            set low [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            puts $out [format "%s_%s_latency_ps min %.1f mean %.1f max %.1f" \
+                $clock $scene $low [mean_of $times] $high]
+            puts $out [format "%s_%s_skew_ps %.1f" $clock $scene [expr {$high - $low}]]
+            set mean($clock,$scene) [mean_of $times]
+        }
+    }
+
+    # Port registers against the mean arrival, which port budgets count from
+    set port_regs [port_registers]
+    puts $out [format "port_registers %d" [llength $port_regs]]
+    foreach scene [report_scenes] {
+        set worst 0.0
+        set worst_name ""
+        foreach name $port_regs {
+            set time [clock_arrival [sta::db_to_sta_pin [[$block findInst $name] findITerm CLK]] $scene]
+            if {$time eq ""} continue
+            set off [expr {$time - $mean(clk,$scene)}]
+            if {abs($off) > abs($worst)} {
+                set worst $off
+                set worst_name $name
+            }
+        }
+        puts $out [format "port_register_offset_%s_ps %.1f %s" $scene $worst $worst_name]
+    }
+
+    # SRAM clocks against the registers that drive them
+    foreach inst [macro_instances] {
+        set name [$inst getName]
+        set drivers [fanin_registers $inst]
+        foreach scene [report_scenes] {
+            set macro_time [clock_arrival [sta::db_to_sta_pin [$inst findITerm clk]] $scene]
+            set times {}
+            foreach driver $drivers {
+                set time [clock_arrival [sta::db_to_sta_pin [[$block findInst $driver] findITerm CLK]] $scene]
+                if {$time ne ""} {
+                    lappend times $time
+                }
+            }
+            if {$macro_time eq "" || ![llength $times]} {
+                error "clock report: no clock arrival at $name or its [llength $drivers] driving registers in $scene"
+            }
+            puts $out [format "sram_lead_%s_ps %.1f %s clock %.1f registers %d mean %.1f" \
+                $scene [expr {[mean_of $times] - $macro_time}] $name $macro_time [llength $times] [mean_of $times]]
+        }
+    }
+
+    if {$hold_cells >= 0} {
+        puts $out "hold_cells $hold_cells"
+    }
+    puts $out ""
+    foreach scene [report_scenes] {
+        puts $out "Scene $scene"
+        with_output_to_variable text {report_clock_skew -scenes $scene -digits 1}
+        puts $out $text
+        with_output_to_variable text {report_clock_skew -hold -scenes $scene -digits 1}
+        puts $out $text
+    }
+    close $out
+}
