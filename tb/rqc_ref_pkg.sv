@@ -279,6 +279,7 @@ package rqc_ref_pkg;
     string           situation;
     bit              answered;
     logic [2:0]      answer;
+    bit              lookup_seen;
 
     function string describe();
       return $sformatf("%s handle 0x%03x tag %0d (step %0d, accepted in cycle %0d)", op_name(op), handle, tag, id,
@@ -330,6 +331,7 @@ package rqc_ref_pkg;
     int unsigned     request_idle_cycles;
     int              context_way_owner[SET_COUNT][WAYS];
     int              eviction_credit[SET_COUNT];
+    int              expected_victim[SET_COUNT];
 
     rqc_step         outstanding[$];
     rqc_step         contexts_due[$];
@@ -420,6 +422,7 @@ package rqc_ref_pkg;
       for (int set = 0; set < SET_COUNT; set++) begin
         for (int way = 0; way < WAYS; way++) context_way_owner[set][way] = -1;
         eviction_credit[set] = 0;
+        expected_victim[set] = -1;
       end
       outstanding.delete();
       contexts_due.delete();
@@ -618,6 +621,7 @@ package rqc_ref_pkg;
       step.transit_bound = 0;
       step.answered = 0;
       step.answer = '0;
+      step.lookup_seen = 0;
       step.allocating = 0;
       step.possibly_queued = 0;
       step.surely_queued = 0;
@@ -981,6 +985,34 @@ package rqc_ref_pkg;
       return 0;
     endfunction
 
+    // With one proceed or commit of the handle open, a fill read can only come from its miss
+    function void mark_fill_cause(int handle);
+      rqc_step cause;
+      int count;
+      count = 0;
+      foreach (outstanding[index]) begin
+        if (outstanding[index].handle == handle && outstanding[index].op inside {OP_PROCEED, OP_COMMIT}) begin
+          cause = outstanding[index];
+          count++;
+        end
+      end
+      if (count == 1) cause.lookup_seen = 1;
+    endfunction
+
+    function bit owed_step_looked_up(int handle);
+      foreach (contexts_due[index]) begin
+        if (contexts_due[index].handle == handle) return contexts_due[index].answered || contexts_due[index].lookup_seen;
+      end
+      return 0;
+    endfunction
+
+    function void expect_victim(int handle);
+      if (expected_victim[set_of(handle)] >= 0)
+        fail($sformatf("eviction of handle 0x%03x expected, but set %0d of bank %0d still waits for that of 0x%03x",
+                       handle, set_of(handle) / 4, bank_of(handle), expected_victim[set_of(handle)]));
+      expected_victim[set_of(handle)] = handle;
+    endfunction
+
     function bit init_rows_match(rqc_step step, logic [255:0] row, bit is_stack);
       if (!is_stack) return row == step.payload;
       return ((row ^ rqc_model::init_stack(step.root)) & entry_mask(6'b000001)) == '0;
@@ -1013,6 +1045,7 @@ package rqc_ref_pkg;
           fail($sformatf("fill read of handle 0x%03x, which is %s", handle, location_name(handle)));
         if (!model.live[handle]) fail($sformatf("fill read of handle 0x%03x, which has no context", handle));
         if (queued_count[handle] == 0) fail($sformatf("fill read of handle 0x%03x with no step waiting for it", handle));
+        mark_fill_cause(handle);
         refresh_credit(set);
         location[handle] = LOC_FILLING;
         return;
@@ -1030,14 +1063,24 @@ package rqc_ref_pkg;
         end
         if (!model.live[handle] && !ambiguous[handle])
           fail($sformatf("eviction write of handle 0x%03x, which has no context", handle));
+        // A proceed taken while its handle was filling may still wait in the front end when the
+        // fill's replays release the way, and then it does not hold the way. It fails only when
+        // it has certainly been looked up: its status is seen, or its own miss started a fill.
         if (model.fetch_count[handle] > 0 && pinned_by_queued[handle] && filled_cycle[handle] > pinned_cycle[handle] &&
-            context_owed(handle))
-          fail($sformatf("eviction write of handle 0x%03x after its fill, before its queued proceed was replayed",
-                         handle));
-        else if (model.fetch_count[handle] > 0 &&
+            context_owed(handle)) begin
+          if (owed_step_looked_up(handle))
+            fail($sformatf("eviction write of handle 0x%03x after its fill, before its queued proceed was replayed",
+                           handle));
+        end else if (model.fetch_count[handle] > 0 &&
                  !(pinned_by_queued[handle] && filled_cycle[handle] <= pinned_cycle[handle]))
           fail($sformatf("eviction write of handle 0x%03x, which is pinned with count %0d", handle,
                          model.fetch_count[handle]));
+        if (expected_victim[set] >= 0) begin
+          if (handle != expected_victim[set])
+            fail($sformatf("eviction write of handle 0x%03x, expected handle 0x%03x as the victim", handle,
+                           expected_victim[set]));
+          expected_victim[set] = -1;
+        end
         refresh_credit(set);
         if (eviction_credit[set] <= 0)
           fail($sformatf("eviction write of handle 0x%03x although set %0d of bank %0d had a way to spare", handle,

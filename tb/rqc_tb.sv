@@ -2107,6 +2107,16 @@ module rqc_tb;
     end
   endtask
 
+  // An eviction write can leave after the status of the init that chose it
+  task automatic wait_victim(input int handle);
+    int waited;
+    waited = 0;
+    while (board.expected_victim[set_of(handle)] >= 0 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
   task automatic run_case(input string path);
     string lines[$];
     string words[$];
@@ -2188,12 +2198,21 @@ module rqc_tb;
         "ctx_hold": if (count == 2) ctx_hold_cycles = values[0];
                     else board.fail($sformatf("%s line %0d: ctx_hold takes a cycle count", path, line_number));
         "drain": drain();
+        "expect_evict": if (count == 2) begin
+                          wait_victim(values[0]);
+                          board.expect_victim(values[0]);
+                        end else board.fail($sformatf("%s line %0d: expect_evict takes a handle", path, line_number));
         default: board.fail($sformatf("%s line %0d: unknown command '%s'", path, line_number, command));
       endcase
-      if (values[0] >= HANDLES && command inside {"init", "proceed", "commit", "abort", "update"})
+      if (values[0] >= HANDLES && command inside {"init", "proceed", "commit", "abort", "update", "expect_evict"})
         board.fail($sformatf("%s line %0d: handle 0x%0x is out of range", path, line_number, values[0]));
     end
     drain();
+    for (int set = 0; set < SET_COUNT; set++) begin
+      if (board.expected_victim[set] >= 0)
+        board.fail($sformatf("%s: no eviction of handle 0x%03x came", path, board.expected_victim[set]));
+      board.expected_victim[set] = -1;
+    end
     if (board.errors != errors_before) $display("rqc_tb: case %s failed", path);
   endtask
 
