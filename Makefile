@@ -117,7 +117,11 @@ FINAL_INPUTS = $(BACKEND_COMMON) flow/finish.tcl $(PNR_DIR)/5_eco.key
 GDS_INPUTS = flow/merge_gds.py flow/layout_picture.py $(PNR_DIR)/6_final.key
 VIEWS_DIR = build/views
 VIEWS_INPUTS = $(BACKEND_COMMON) flow/views.tcl $(PNR_DIR)/6_final.key
+SIGNOFF_CONFIG = signoff/rqc.toml
 SIGNOFF_OUT = build/signoff/rqc
+SIGNOFF_CORES = 8
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS =
 
 # A step outside the layout database, run again when the hash of its inputs changes:
 # name, inputs, output that must exist, command
@@ -181,7 +185,7 @@ views: final
 # part runs, and the target fails if any of them failed.
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) run signoff/rqc.toml --out $(SIGNOFF_OUT) > $(PNR_DIR)/signoff.log 2>&1 || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(PNR_DIR)/signoff.log 2>&1 || status=1; \
 	grep -E '^(FAIL|ERROR|SIGNOFF)|^ +(fail|error) ' $(PNR_DIR)/signoff.log; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(PNR_DIR)/6_final.v || status=1; \

@@ -1,6 +1,8 @@
 # Sign-off configuration of the A0 block; the limits are the specification's
 include = "signoff/rqc.limits.toml"
 design = "design.json"
+# the constraint audit traces about a thousand input ports one by one
+patience = 3
 
 [files]
 synth = "build/synth/rqc.v"
