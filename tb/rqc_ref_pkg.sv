@@ -333,6 +333,16 @@ package rqc_ref_pkg;
     int              eviction_credit[SET_COUNT];
     int              expected_victim[SET_COUNT];
 
+    // Victim choice, followed in a set only while its lookups come in a known order
+    bit              victim_tracking;
+    bit              set_exact[SET_COUNT];
+    logic [2:0]      plru[SET_COUNT];
+    int              way_owner[SET_COUNT][WAYS];
+    int              victims_due[$];
+    int unsigned     victims_checked;
+    longint unsigned commit_answered_cycle[HANDLES];
+    bit              commit_answered[HANDLES];
+
     rqc_step         outstanding[$];
     rqc_step         contexts_due[$];
     rqc_snapshot     snapshots[$];
@@ -366,6 +376,7 @@ package rqc_ref_pkg;
       error_limit = 20;
       core_base = '0;
       directed_updates = 0;
+      victim_tracking = 0;
       offered_step_handle = -1;
       latency_checked = 0;
       worst_hit_latency = 0;
@@ -418,12 +429,19 @@ package rqc_ref_pkg;
         eviction_matched_old[handle] = 0;
         eviction_stack_row[handle] = '0;
         eviction_stack_seen[handle] = 0;
+        commit_answered[handle] = 0;
+        commit_answered_cycle[handle] = 0;
       end
       for (int set = 0; set < SET_COUNT; set++) begin
+        set_exact[set] = 1;
+        plru[set] = '0;
+        for (int way = 0; way < WAYS; way++) way_owner[set][way] = -1;
         for (int way = 0; way < WAYS; way++) context_way_owner[set][way] = -1;
         eviction_credit[set] = 0;
         expected_victim[set] = -1;
       end
+      victims_due.delete();
+      victims_checked = 0;
       outstanding.delete();
       contexts_due.delete();
       snapshots.delete();
@@ -705,6 +723,7 @@ package rqc_ref_pkg;
         end
       endcase
 
+      if (victim_tracking) follow_victim(step);
       outstanding_count[handle]++;
       outstanding.push_back(step);
       refresh_credit(set_of(handle));
@@ -837,6 +856,10 @@ package rqc_ref_pkg;
         if (queued_count[handle] == 0) drop_snapshots(handle);
       end
       if (step.surely_queued && surely_queued_count[handle] > 0) surely_queued_count[handle]--;
+      if (step.op == OP_COMMIT) begin
+        commit_answered[handle] = 1;
+        commit_answered_cycle[handle] = cycle;
+      end
       if (freed_way[handle] && freed_waits_status[handle] && step.op == OP_ABORT) begin
         freed_waits_status[handle] = 0;
         freed_until[handle] = cycle + UPDATE_WINDOW;
@@ -947,6 +970,7 @@ package rqc_ref_pkg;
       if (applied) begin
         updates_applied++;
         if (model.fetch_count[handle] == 0) pinned_by_queued[handle] = 0;
+        if (freed) set_exact[set_of(handle)] = 0;
         if (freed && location[handle] == LOC_RESIDENT) begin
           location[handle] = LOC_ABSENT;
           freed_way[handle] = 1;
@@ -1004,6 +1028,120 @@ package rqc_ref_pkg;
         if (contexts_due[index].handle == handle) return contexts_due[index].answered || contexts_due[index].lookup_seen;
       end
       return 0;
+    endfunction
+
+    // Pseudo-LRU bits and the pick, as in the interface specification, section Victim choice
+    function void touch(int set, int way);
+      if (WAYS == 3) begin
+        plru[set][0] = way == 0;
+        if (way != 0) plru[set][1] = way == 1;
+      end else begin
+        plru[set][0] = way < 2;
+        if (way < 2) plru[set][1] = way == 0;
+        else plru[set][2] = way == 2;
+      end
+    endfunction
+
+    function int plru_pick(int set);
+      if (WAYS == 3) return !plru[set][0] ? 0 : (plru[set][1] ? 2 : 1);
+      return plru[set][0] ? (plru[set][2] ? 3 : 2) : (plru[set][1] ? 1 : 0);
+    endfunction
+
+    function int owned_way(int handle);
+      for (int way = 0; way < WAYS; way++) begin
+        if (way_owner[set_of(handle)][way] == handle) return way;
+      end
+      return -1;
+    endfunction
+
+    // 1 may be evicted, 0 may not, -1 depends on when a recent commit or update acts. A set
+    // followed exactly has no queued steps, because a miss ends the tracking.
+    function int evictable(int set, int way);
+      int owner;
+      owner = way_owner[set][way];
+      if (update_recent(owner) || updates_planned[owner] != 0) return -1;
+      foreach (outstanding[index]) begin
+        if (outstanding[index].handle == owner && outstanding[index].op == OP_COMMIT) return -1;
+      end
+      if (commit_answered[owner] && cycle < commit_answered_cycle[owner] + 4) return -1;
+      return model.fetch_count[owner] == 0;
+    endfunction
+
+    function int choose_victim(int set);
+      int order[$];
+      order.push_back(plru_pick(set));
+      for (int way = 0; way < WAYS; way++) order.push_back(way);
+      foreach (order[index]) begin
+        int verdict;
+        verdict = evictable(set, order[index]);
+        if (verdict < 0) return -1;
+        if (verdict > 0) return order[index];
+      end
+      return -1;
+    endfunction
+
+    // Steps are looked up in the order taken, but a replay or retry can come between them and
+    // a deferred outcome or an update that frees a way acts at a time the bench cannot see, so
+    // any of these ends the tracking of the set until the next core reset
+    function void follow_victim(rqc_step step);
+      int set;
+      int way;
+      set = set_of(step.handle);
+      if (!set_exact[set]) return;
+      way = owned_way(step.handle);
+      // The bench counts a step as possibly queued while an eviction in its set is open, but
+      // the tracked victim tells whether the step's own handle is the one going
+      if (step.deferred || (step.possibly_queued && (way < 0 || victim_due(step.handle)))) begin
+        set_exact[set] = 0;
+        return;
+      end
+      if (way >= 0) begin
+        touch(set, way);
+        if (step.op == OP_ABORT && !model.live[step.handle]) way_owner[set][way] = -1;
+        return;
+      end
+      if (step.op == OP_ABORT) return;
+      if (step.op != OP_INIT || !step.result_allowed) begin
+        set_exact[set] = 0;
+        return;
+      end
+      for (int free = 0; free < WAYS; free++) begin
+        if (way_owner[set][free] < 0) begin
+          way_owner[set][free] = step.handle;
+          touch(set, free);
+          return;
+        end
+      end
+      way = choose_victim(set);
+      if (way < 0) begin
+        set_exact[set] = 0;
+        return;
+      end
+      victims_due.push_back(way_owner[set][way]);
+      way_owner[set][way] = step.handle;
+      touch(set, way);
+    endfunction
+
+    function bit victim_due(int handle);
+      foreach (victims_due[index]) begin
+        if (victims_due[index] == handle) return 1;
+      end
+      return 0;
+    endfunction
+
+    function void check_tracked_victim(int handle);
+      bit other_due;
+      other_due = 0;
+      foreach (victims_due[index]) begin
+        if (victims_due[index] == handle) begin
+          victims_due.delete(index);
+          victims_checked++;
+          return;
+        end
+        if (set_of(victims_due[index]) == set_of(handle)) other_due = 1;
+      end
+      if (other_due || (victim_tracking && set_exact[set_of(handle)]))
+        fail($sformatf("eviction write of handle 0x%03x, which the pseudo-LRU bits of its set did not choose", handle));
     endfunction
 
     function void expect_victim(int handle);
@@ -1075,6 +1213,7 @@ package rqc_ref_pkg;
                  !(pinned_by_queued[handle] && filled_cycle[handle] <= pinned_cycle[handle]))
           fail($sformatf("eviction write of handle 0x%03x, which is pinned with count %0d", handle,
                          model.fetch_count[handle]));
+        check_tracked_victim(handle);
         if (expected_victim[set] >= 0) begin
           if (handle != expected_victim[set])
             fail($sformatf("eviction write of handle 0x%03x, expected handle 0x%03x as the victim", handle,

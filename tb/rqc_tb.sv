@@ -2213,6 +2213,11 @@ module rqc_tb;
         board.fail($sformatf("%s: no eviction of handle 0x%03x came", path, board.expected_victim[set]));
       board.expected_victim[set] = -1;
     end
+    foreach (board.victims_due[index])
+      board.fail($sformatf("%s: no eviction of handle 0x%03x came, which the pseudo-LRU bits chose", path,
+                           board.victims_due[index]));
+    board.victims_due.delete();
+    $display("rqc_tb: case %s, %0d evictions followed from the pseudo-LRU bits", path, board.victims_checked);
     if (board.errors != errors_before) $display("rqc_tb: case %s failed", path);
   endtask
 
@@ -2222,6 +2227,7 @@ module rqc_tb;
     int cases;
     set_base(random_base());
     board.directed_updates = 1;
+    board.victim_tracking = 1;
     read_lines("tests/cases/index.txt", index_lines);
     cases = 0;
     foreach (index_lines[line]) begin
