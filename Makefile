@@ -5,6 +5,7 @@ include tools/synth.mk
 include tools/sim.mk
 
 PNR_DIR = build/pnr
+PYTHON ?= python3
 PNR_REPORTS = $(PNR_DIR)/reports
 NETLIST = build/synth/rqc.v
 FUNC_SDC = constraints/func.sdc
@@ -190,5 +191,23 @@ signoff: gds
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(PNR_DIR)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck-rtl || status=1; \
+	$(MAKE) --no-print-directory check-targets || status=1; \
+	$(MAKE) --no-print-directory test-check-targets || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see $(PNR_DIR)/signoff.log and $(SIGNOFF_OUT)"; fi; \
 	exit $$status
+
+# Targets that the sign-off command does not measure: utilization, spare reach, SLVT share, clock figures
+.PHONY: check-targets test-check-targets
+check-targets:
+	$(PYTHON) scripts/check_targets.py --reports $(PNR_DIR)/reports --netlist $(PNR_DIR)/6_final.v
+
+# A netlist with two SLVT cells of three must fail the SLVT limit
+test-check-targets:
+	@if $(PYTHON) scripts/check_targets.py --reports $(PNR_DIR)/reports --netlist tests/cases/targets/slvt_heavy.v \
+	        > $(PNR_DIR)/slvt_heavy.log 2>&1; then \
+	    echo "slvt_heavy: the target check passed a bad netlist"; echo "0 passed, 1 failed"; exit 1; \
+	elif grep -q "^FAIL: SLVT share" $(PNR_DIR)/slvt_heavy.log; then \
+	    grep -m1 "^FAIL: SLVT share" $(PNR_DIR)/slvt_heavy.log; echo "1 passed, 0 failed"; \
+	else \
+	    tail -n 5 $(PNR_DIR)/slvt_heavy.log; echo "0 passed, 1 failed"; exit 1; \
+	fi
