@@ -32,7 +32,7 @@ signoff_step() {
     step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PARTIAL"' _ "$@"
 }
 
-signoff_step function signoff/rqc.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+signoff_step function signoff/rqc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step flow make ci-flow
 signoff_step early signoff/rqc.toml --early build/pnr/3_place.def --out build/signoff/ci_early
 step flow-checks make test-flow-checks
