@@ -296,15 +296,21 @@ module rqc_apb_regs (
         end
     end
 
+    // Every clear pulse is kept, although A0 reads only bit 0, so that B0 can clear
+    // EVICT_HIT (bit 1) from spare cells without a new register
+    (* keep *) logic [7:0] status_clear_q;
+
+    assign core_status_clear = status_clear_q;
+
     always_ff @(posedge clk) begin
         if (core_reset) begin
             push_ack <= 1'b0;
             cfg_valid <= 1'b0;
             cfg_ctx_base <= '0;
-            core_status_clear <= 8'd0;
+            status_clear_q <= 8'd0;
         end else begin
             push_ack <= push_req_core;
-            core_status_clear <= push_take ? push_clear : 8'd0;
+            status_clear_q <= push_take ? push_clear : 8'd0;
             if (push_take) begin
                 cfg_valid <= 1'b1;
                 cfg_ctx_base <= push_ctx_base;
