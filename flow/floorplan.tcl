@@ -120,19 +120,26 @@ proc build_floorplan {core_width} {
     return $tap_area
 }
 
-# Width from the utilization, taken again with the taps that the previous width gave
+# Width from the utilization, taken again with the taps that the previous width gave. Since
+# RTL freeze the outline is fixed, and the utilization check below still holds it to 56%.
 set tap_area 0.0
 set core_width 0.0
-for {set pass 0} {$pass < 4} {incr pass} {
-    set previous $core_width
-    set spare_area [expr {[spare_group_count [expr {max($core_width, 100.0)}] $core_height] * [spare_group_area]}]
-    set total [expr {$cell_area + $scan_growth + $spare_area + $tap_area + $macro_area}]
-    set core_width [expr {$site_width * ceil($total / $target_utilization / $core_height / $site_width)}]
-    if {abs($core_width - $previous) < 2 * $site_width} {
-        set core_width $previous
-        break
-    }
+if {[info exists frozen_core_width]} {
+    set core_width $frozen_core_width
+    set spare_area [expr {[spare_group_count $core_width $core_height] * [spare_group_area]}]
     set tap_area [build_floorplan $core_width]
+} else {
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set previous $core_width
+        set spare_area [expr {[spare_group_count [expr {max($core_width, 100.0)}] $core_height] * [spare_group_area]}]
+        set total [expr {$cell_area + $scan_growth + $spare_area + $tap_area + $macro_area}]
+        set core_width [expr {$site_width * ceil($total / $target_utilization / $core_height / $site_width)}]
+        if {abs($core_width - $previous) < 2 * $site_width} {
+            set core_width $previous
+            break
+        }
+        set tap_area [build_floorplan $core_width]
+    }
 }
 puts [format "Outline: cells %.0f, scan %.0f, spares %.0f, taps %.0f, macros %.0f um2; core %.2f x %.2f um" \
     $cell_area $scan_growth $spare_area $tap_area $macro_area $core_width $core_height]

@@ -2,6 +2,10 @@
 
 # Floorplan
 set target_utilization 0.56
+
+# Core width fixed at RTL freeze, from the synthesis of that RTL at 56% utilization; the
+# height is set by the SRAM columns
+set frozen_core_width 184.788
 set sram_pin_halo 5.4
 set sram_halo_y 1.08
 
