@@ -268,22 +268,27 @@ Outline
 Utilization counts every standard cell (spares and taps included) and the
 macros, over the core area. We size the core for 56%.
 
-The height is set by a column of four macros with a strip of 24 um along the
-south edge, rounded up to a multiple of eight rows (2.16 um), so that the core
-top, and with it the macro pins, lies on the M4 track grid. The flow then
-takes the width from the synthesized cell area, with every flop counted as its
-scan flop, plus the spare groups and the taps, at 56%. In run 02:
+The height is set by a column of four macros, with the gaps between banks
+(0.288 um, six M4 tracks, so the macro pins of every bank stay on the track
+grid) and a strip of 24 um along the south edge, rounded up to a multiple of
+eight rows (2.16 um), so that the core top, and with it the macro pins, lies
+on the M4 track grid. The width was taken from the synthesized cell area, with
+every flop counted as its scan flop, plus the spare groups and the taps, at
+56%. At RTL freeze the outline was fixed from the synthesis of the frozen RTL:
 
 ================================  ============================================
 macros                            8 x 33.25 x 46.8 um = 12,449 um2
-height                            4 x 46.8 + 24 = 211.2 um, rounded up to
-                                  98 x 2.16 = 211.7 um
-core                              186.1 x 211.7 um = 39,397 um2
-standard cells, spares and taps   0.56 x 39,397 - 12,449 = about 9,600 um2
+height                            4 x 46.8 + 3 x 0.288 + 24 = 212.1 um,
+                                  rounded up to 99 x 2.16 = 213.84 um
+core                              184.788 x 213.840 um = 39,515 um2
+die                               189.108 x 218.160 um, a margin of 2.16 um
+standard cells, spares and taps   0.56 x 39,515 - 12,449 = about 9,680 um2
 ================================  ============================================
 
-Run 02 reported 56.0% at the floorplan and 57.5% after placement, with bank 0
-at the top. The outline joins the limits at RTL freeze.
+The floorplan of the frozen RTL reports 55.99% (9,597 um2 of cells and taps,
+78 um2 of spares), with bank 0 at the top. The flow fails a floorplan outside
+55 to 57%. Run 02, before the bank gaps, had a core of 186.1 x 211.7 um. The
+outline is ready to join the limits.
 
 Macros and regions
 ------------------
