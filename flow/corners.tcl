@@ -95,3 +95,19 @@ proc scene_slack {scene side} {
     return [list [sta::time_sta_ui [sta::worst_slack_scene $found $side]] \
         [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $found $side]]]
 }
+
+# Markers in a report of the router or its checker, one for each violation
+proc marker_count {path} {
+    if {![file exists $path]} {
+        error "no report $path to count markers in"
+    }
+    set count 0
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}

@@ -115,12 +115,32 @@ proc remove_idle_buffers {net} {
     }
 }
 
-# The pin on the last flop's QN net that leads to scan_out, a repeater's input or the port
-# itself, and that flop. Placement's repair may have taken out the scan_out buffer.
+# Loads on a net besides one pin: other input pins and ports
+proc other_loads {net pin} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $pin} {
+            incr count
+        }
+    }
+    if {[string match *dbBTerm* $pin]} {
+        incr count -1
+    }
+    return $count
+}
+
+# The pin that joins the chain's last flop to scan_out, and that flop. Placement's repair
+# may have taken out the scan_out buffer and shared the repeaters before the port with
+# logic, so the pin is the farthest one from the port whose path to it serves scan_out
+# alone: moving a shared repeater would move logic with it.
 proc scan_out_tap {index} {
     set tap [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
     set net [$tap getNet]
+    set exclusive 1
     for {set depth 0} {$depth < 8} {incr depth} {
+        if {[other_loads $net $tap] > 0} {
+            set exclusive 0
+        }
         set driver [driver_iterm $net]
         if {$driver eq ""} break
         set inst [$driver getInst]
@@ -129,8 +149,11 @@ proc scan_out_tap {index} {
             return [list $tap $inst]
         }
         if {![regexp {^(BUF|INV)} $master]} break
-        set tap [$inst findITerm A]
-        set net [$tap getNet]
+        set input [$inst findITerm A]
+        if {$exclusive} {
+            set tap $input
+        }
+        set net [$input getNet]
     }
     error "scan chain $index: no flop found behind scan_out\[$index\]"
 }

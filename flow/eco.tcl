@@ -8,15 +8,7 @@ set rules $platform/rcx_patterns.rules
 
 proc router_markers {path} {
     drt::check_drc -output_file $path
-    set count 0
-    set channel [open $path]
-    while {[gets $channel line] >= 0} {
-        if {[regexp {violation type} $line]} {
-            incr count
-        }
-    }
-    close $channel
-    return $count
+    return [marker_count $path]
 }
 
 proc timing_summary {} {

@@ -17,14 +17,7 @@ check_macros
 check_supplies
 
 drt::check_drc -output_file $reports/6_final_drc.rpt
-set markers 0
-set channel [open $reports/6_final_drc.rpt]
-while {[gets $channel line] >= 0} {
-    if {[regexp {violation type} $line]} {
-        incr markers
-    }
-}
-close $channel
+set markers [marker_count $reports/6_final_drc.rpt]
 
 # Extraction drops the router's patches, so everything is written before it
 write_db $results/6_final.odb

@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] .. scripts clock_report.tcl]
 
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 
 # Global route. The crossbar crosses the macro field on M5 to M7, so those layers keep
 # the same share of their tracks as the ones below. Without -allow_congestion the router
@@ -48,27 +47,13 @@ foreach scene $scenes {
 }
 
 # Each gcell over the derated track count is a marker of the congestion report
-proc report_markers {path} {
-    if {![file exists $path]} {
-        return 0
-    }
-    set count 0
-    set channel [open $path]
-    while {[gets $channel line] >= 0} {
-        if {[regexp {violation type} $line]} {
-            incr count
-        }
-    }
-    close $channel
-    return $count
-}
-puts $file [format "global_route_gcells_over_derated %d" [report_markers $reports/5_route_congestion_repaired.rpt]]
+puts $file [format "global_route_gcells_over_derated %d" [marker_count $reports/5_route_congestion_repaired.rpt]]
 puts $file [format "antenna_violations %d" $antenna_violations]
 puts $file [format "hold_cells %d" $hold_cells]
 
 # Detailed route
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
-set drc_violations [report_markers $reports/5_route_drc.rpt]
+set drc_violations [marker_count $reports/5_route_drc.rpt]
 puts $file [format "router_violations %d" $drc_violations]
 
 # Extraction drops the router's patches, so the database is written first

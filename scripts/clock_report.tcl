@@ -69,8 +69,9 @@ proc fanin_registers {inst {depth 6}} {
     return [dict keys $found]
 }
 
-# Registers next to the ports: the first behind each data input, the last before each output
-proc port_registers {{depth 4}} {
+# Registers on port paths: those that each data input reaches and those that reach each
+# output, through any combinational logic, hold cells and buffers
+proc port_registers {} {
     set block [ord::get_db_block]
     set found [dict create]
     foreach bterm [$block getBTerms] {
@@ -78,45 +79,34 @@ proc port_registers {{depth 4}} {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
         set name [$bterm getName]
         if {$name in {clk apb_clk rst_n apb_rst_n scan_en} || [string match scan_* $name]} continue
-        if {[$bterm getIoType] eq "INPUT"} {
-            set queue [list [list $net 0]]
-            set seen [dict create]
-            while {[llength $queue]} {
-                set queue [lassign $queue entry]
-                lassign $entry current level
-                if {[dict exists $seen [$current getName]]} continue
-                dict set seen [$current getName] 1
-                foreach iterm [$current getITerms] {
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set queue [list $net]
+        set seen [dict create]
+        while {[llength $queue]} {
+            set queue [lassign $queue current]
+            if {[dict exists $seen [$current getName]]} continue
+            dict set seen [$current getName] 1
+            if {$input} {
+                set next [lmap iterm [$current getITerms] {
                     if {![$iterm isInputSignal]} continue
-                    set inst [$iterm getInst]
-                    set master [[$inst getMaster] getName]
-                    if {[is_register_master $master]} {
-                        dict set found [$inst getName] 1
-                    } elseif {$level < $depth && ![[$inst getMaster] isBlock]} {
-                        foreach output [$inst getITerms] {
-                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                                lappend queue [list [$output getNet] [expr {$level + 1}]]
-                            }
-                        }
-                    }
-                }
-            }
-        } else {
-            set current $net
-            for {set level 0} {$level <= $depth} {incr level} {
+                    $iterm getInst
+                }]
+            } else {
                 set driver [driver_iterm $current]
-                if {$driver eq ""} break
-                set inst [$driver getInst]
+                set next [expr {$driver eq "" ? {} : [list [$driver getInst]]}]
+            }
+            foreach inst $next {
+                if {[[$inst getMaster] isBlock]} continue
                 if {[is_register_master [[$inst getMaster] getName]]} {
                     dict set found [$inst getName] 1
-                    break
+                    continue
                 }
-                set input [lindex [lmap iterm [$inst getITerms] {
-                    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-                    set iterm
-                }] 0]
-                if {$input eq ""} break
-                set current [$input getNet]
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+                    if {$input ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+                        lappend queue [$iterm getNet]
+                    }
+                }
             }
         }
     }
