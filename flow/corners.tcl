@@ -111,3 +111,41 @@ proc marker_count {path} {
     close $channel
     return $count
 }
+
+# Repeaters between the scan_en port and the scan enable pins
+proc scan_enable_tree {} {
+    set found [dict create]
+    set queue [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [dict exists $found [$inst getName]]} continue
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            dict set found [$inst getName] $inst
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
+    return [dict values $found]
+}
+
+# Design rules. scan_en is held constant in both modes, so the timer gives its buffer tree no
+# slews and repair is free to shrink it, while sign-off holds it to the slew limit all the
+# same (INVx1 cells at 0.37 ns against 0.32). The rules are therefore repaired with the case
+# analysis lifted, and the tree is kept from the repairs that follow.
+proc repair_design_rules {args} {
+    global modes
+    foreach inst [scan_enable_tree] {
+        $inst setDoNotTouch 0
+    }
+    foreach mode $modes {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    set_mode [lindex $modes 0]
+    repair_design {*}$args
+    read_mode_constraints
+    foreach inst [scan_enable_tree] {
+        $inst setDoNotTouch 1
+    }
+}

@@ -333,7 +333,7 @@ foreach scene $scenes {
 # port needs hold cells, since its minimum delay of zero counts from the mean arrival and the
 # clock derates open about 20 ps between that and its register. The delay cells, which the
 # placement bars, cover that with half the cells that buffers take.
-repair_design
+repair_design_rules
 repair_timing -setup
 set cells_before [llength [$block getInsts]]
 unset_dont_use {HB*xp67_ASAP7_75t_R}

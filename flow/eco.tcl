@@ -23,7 +23,7 @@ proc timing_summary {} {
 
 # What the routed design misses. Sign-off's extraction read input port paths up to 9 ps
 # worse in hold than this one, so hold is repaired below a margin.
-set hold_margin 5.0
+set hold_margin 10.0
 extract_parasitics -ext_model_file $rules -for_timing
 set before [timing_summary]
 set drv_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
@@ -56,13 +56,13 @@ proc cell_signature {} {
 set cells_before [llength [$block getInsts]]
 set signature [cell_signature]
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
+repair_design_rules -slew_margin 20 -cap_margin 10
 if {$setup_miss} {
     repair_timing -setup
 }
 if {$hold_miss} {
     unset_dont_use {HB*xp67_ASAP7_75t_R}
-    repair_timing -hold -hold_margin [expr {2 * $hold_margin}]
+    repair_timing -hold -hold_margin $hold_margin
     set_dont_use {HB*xp67_ASAP7_75t_R}
 }
 detailed_placement

@@ -18,7 +18,7 @@ global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
 # port paths up to 9 ps less hold slack, hence the margins.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 10
+repair_design_rules -slew_margin 20 -cap_margin 10
 repair_timing -setup
 set cells_before [llength [$block getInsts]]
 unset_dont_use {HB*xp67_ASAP7_75t_R}

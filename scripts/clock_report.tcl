@@ -1,10 +1,11 @@
 # Clock tree report: latency and skew of the registers, SRAM clock lead, port registers, hold cells
 
-# Late arrival of the rising clock edge at a pin, in ps, or "" where the clock does not reach it
+# Arrival of the rising clock edge at a pin in ps, midway between early and late as sign-off
+# counts it, or "" where the clock does not reach the pin
 proc clock_arrival {pin scene {clock clk}} {
     with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-    if {[regexp "\\($clock \\^\\) r \[-0-9.]+:(\[-0-9.]+)" $text -> late]} {
-        return $late
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.]+):(\[-0-9.]+)" $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
     }
     return ""
 }
@@ -70,7 +71,8 @@ proc fanin_registers {inst {depth 6}} {
 }
 
 # Registers on port paths: those that each data input reaches and those that reach each
-# output, through any combinational logic, hold cells and buffers
+# output, through any combinational logic, hold cells and buffers. A clock gate ends the
+# search, or every register behind it would count.
 proc port_registers {} {
     set block [ord::get_db_block]
     set found [dict create]
@@ -96,8 +98,9 @@ proc port_registers {} {
                 set next [expr {$driver eq "" ? {} : [list [$driver getInst]]}]
             }
             foreach inst $next {
-                if {[[$inst getMaster] isBlock]} continue
-                if {[is_register_master [[$inst getMaster] getName]]} {
+                set master [[$inst getMaster] getName]
+                if {[[$inst getMaster] isBlock] || [string match ICG* $master]} continue
+                if {[is_register_master $master]} {
                     dict set found [$inst getName] 1
                     continue
                 }
