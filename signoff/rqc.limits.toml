@@ -94,3 +94,9 @@ min = 50.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 7.0
+
+# outline fixed at RTL freeze: 56% starting utilization, spare cells included
+[[goal]]
+figure = "die_area_um2"
+min = 41200.0
+max = 41300.0
