@@ -17,6 +17,7 @@ run  stage reached     WAYS        WNS       TNS       hold WNS  overflow  DRC  
 06   sign-off          3           +55.7     0         -0.9 (2)  not read  0      10,886
 07   sign-off          3           +36.0     0         +10.8     385 (1)   0      10,547
 08   sign-off          3           +38.1     0         +12.6     269 (1)   0      10,745
+09   sign-off          3           +38.1     0         +12.6     269 (1)   0      10,745
 ===  ================  ==========  ========  ========  ========  ========  =====  ================
 
 (1) gcell edges over the router's derated capacity (25% below the real one);
