@@ -62,6 +62,89 @@ foreach inst $trunk {
 foreach net [list $port_net $trunk_net $root_net] {
     $net setSigType CLOCK
 }
+# Clock gates whose registers spread over the core get one copy for each cluster of their
+# registers, placed at its centre. A gate that drives registers along a whole macro column
+# otherwise gets a deep branch of small buffers and long wires, which the tree builder
+# balances on estimated wires but which routing makes up to 45 ps slower (run 09: the fill
+# state gate, 292 registers over 123 x 194 um). Copies share the enable and test enable.
+set gate_cluster_span 80.0
+
+proc sink_clusters {sinks} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dbu [[ord::get_db_block] getDefUnits]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {max($width, $height) <= $::gate_cluster_span || [llength $sinks] < 8} {
+        return [list $sinks]
+    }
+
+    # Halves at the median of the longer side
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set keyed [lmap sink $sinks {
+        list [lindex [[$sink getInst] getLocation] $axis] $sink
+    }]
+    set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sink_clusters [lrange $sorted 0 [expr {$half - 1}]]] \
+        [sink_clusters [lrange $sorted $half end]]]
+}
+
+set gate_copies 0
+foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]
+    set clusters [sink_clusters $sinks]
+    if {[llength $clusters] < 2} continue
+    set index 0
+    foreach cluster [lrange $clusters 1 end] {
+        incr index
+        set x 0
+        set y 0
+        foreach sink $cluster {
+            lassign [[$sink getInst] getLocation] sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+        }
+        set copy [odb::dbInst_create $block $master "[$gate getName]_copy$index"]
+        $copy setLocation [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
+        $copy setPlacementStatus PLACED
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach sink $cluster {
+            $sink disconnect
+            $sink connect $net
+        }
+        incr gate_copies
+    }
+
+    # The gate itself moves to the centre of the first cluster
+    set x 0
+    set y 0
+    foreach sink [lindex $clusters 0] {
+        lassign [[$sink getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    $gate setLocation [expr {$x / [llength [lindex $clusters 0]]}] [expr {$y / [llength [lindex $clusters 0]]}]
+    puts [format "%s: %d registers in %d clusters" [$gate getName] [llength $sinks] [llength $clusters]]
+}
+puts "clock gate copies: $gate_copies"
+
 global_connect
 detailed_placement
 
@@ -378,6 +461,7 @@ foreach inst [$block getInsts] {
     incr cells
 }
 foreach line [list \
+    [format "clock_gate_copies %d" $gate_copies] \
     [format "hold_cells %d" $hold_cells] \
     [format "cells %d" $cells] \
     [format "standard_cell_area_um2 %.1f" $std_area]] {

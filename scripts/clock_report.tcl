@@ -72,7 +72,8 @@ proc fanin_registers {inst {depth 6}} {
 
 # Registers on port paths: those that each data input reaches and those that reach each
 # output, through any combinational logic, hold cells and buffers. A clock gate ends the
-# search, or every register behind it would count.
+# search, or every register behind it would count. Each register maps to the interfaces
+# (port name prefixes) whose ports reach it.
 proc port_registers {} {
     set block [ord::get_db_block]
     set found [dict create]
@@ -81,6 +82,7 @@ proc port_registers {} {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
         set name [$bterm getName]
         if {$name in {clk apb_clk rst_n apb_rst_n scan_en} || [string match scan_* $name]} continue
+        set interface [lindex [split $name _] 0]
         set input [expr {[$bterm getIoType] eq "INPUT"}]
         set queue [list $net]
         set seen [dict create]
@@ -101,7 +103,7 @@ proc port_registers {} {
                 set master [[$inst getMaster] getName]
                 if {[[$inst getMaster] isBlock] || [string match ICG* $master]} continue
                 if {[is_register_master $master]} {
-                    dict set found [$inst getName] 1
+                    dict set found [$inst getName] $interface 1
                     continue
                 }
                 foreach iterm [$inst getITerms] {
@@ -113,7 +115,7 @@ proc port_registers {} {
             }
         }
     }
-    return [dict keys $found]
+    return $found
 }
 
 # Scenes of the mode that the report judges
@@ -148,13 +150,16 @@ proc write_clock_report {file {hold_cells -1}} {
         }
     }
 
-    # Port registers against the mean arrival, which port budgets count from
+    # Port registers against the mean arrival, which port budgets count from, over all
+    # ports and for each interface
     set port_regs [port_registers]
-    puts $out [format "port_registers %d" [llength $port_regs]]
+    puts $out [format "port_registers %d" [dict size $port_regs]]
     foreach scene [report_scenes] {
         set worst 0.0
         set worst_name ""
-        foreach name $port_regs {
+        set late [dict create]
+        set early [dict create]
+        dict for {name interfaces} $port_regs {
             set time [clock_arrival [sta::db_to_sta_pin [[$block findInst $name] findITerm CLK]] $scene]
             if {$time eq ""} continue
             set off [expr {$time - $mean(clk,$scene)}]
@@ -162,8 +167,20 @@ proc write_clock_report {file {hold_cells -1}} {
                 set worst $off
                 set worst_name $name
             }
+            foreach interface [dict keys $interfaces] {
+                if {![dict exists $late $interface] || $off > [dict get $late $interface]} {
+                    dict set late $interface $off
+                }
+                if {![dict exists $early $interface] || $off < [dict get $early $interface]} {
+                    dict set early $interface $off
+                }
+            }
         }
         puts $out [format "port_register_offset_%s_ps %.1f %s" $scene $worst $worst_name]
+        foreach interface [lsort [dict keys $late]] {
+            puts $out [format "port_register_offset_%s_%s_ps early %.1f late %.1f" $scene $interface \
+                [dict get $early $interface] [dict get $late $interface]]
+        }
     }
 
     # SRAM clocks against the registers that drive them
