@@ -58,9 +58,9 @@ diff -ru a/rtl/rqc_tag.sv b/rtl/rqc_tag.sv
      assign fill_alloc        = step_take & alloc_fill;
 +
 +    // EVICT_HIT: set by a step taken for a handle whose context is being evicted, held
-+    // until a write of one clears it
++    // until a write of one clears it; a set in the cycle of the clear wins, as for UPD_ERR
 +    always_ff @(posedge clk) begin
-+        evict_hit_q <= ~reset & ~evict_hit_clear & (evict_hit_q | (step_take & s0_evicting));
++        evict_hit_q <= ~reset & ((step_take & s0_evicting) | (evict_hit_q & ~evict_hit_clear));
 +    end
 +
      assign read_victim       = evict;
