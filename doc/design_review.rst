@@ -7,6 +7,9 @@ alone, and each fault below was shown with a concrete failing case. The plan
 and the interface specification carry every fix, and the last column names
 the testbench run or flow run that covers it.
 
+Rows R7 to R14 come from a second review of the miss path by one reviewer who
+had only the interface specification and the plan.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 40 8 28 16
@@ -172,3 +175,90 @@ the testbench run or flow run that covers it.
      - Three victim buffers, taken in turn, so the memory port's 50 per 100 is
        the limit.
      - ``test=workload``
+   * - R7
+     - A proceed to H finds no way in its pinned set and waits without one.
+       A way is freed, and a second proceed to H arrives before the first is
+       retried. Read per entry, both could take a way, and H would be filled
+       into two ways.
+     - low
+     - None in the RTL. Only the head entry of a handle can be without a
+       way, and a step that links behind it never takes one. The
+       specification and the plan now say so.
+     - ``test=cases`` (``review_one_way_per_handle``), which fails on an
+       RTL copy whose linked steps retry on their own
+   * - R8
+     - A step to H links behind H's last queued step in the cycle in which
+       that step is loaded into the replay register. Were the last replay
+       decided at the load, the hold would be cleared with the new step
+       still queued, and the way could be evicted under it.
+     - low
+     - None in the RTL. The last replay is read from the tail flag at the
+       replay's own S1, and a step in the fill write's cycle loses its bank
+       and links a cycle later. The plan says so, and the specification
+       counts such a step among the queued ones.
+     - ``test=cases`` (``review_hold_last_replay``), which met the race three
+       times in a traced run and fails on an RTL copy that decides the last
+       replay at the load
+   * - R9
+     - A proceed to H waits without a way, and an init, an abort and a
+       proceed to H follow. The documents did not say how S1 finds queued
+       steps of a handle that is in no tag, or whether that fits in S1.
+     - low
+     - None in the RTL. S1 compares the S0 handle with all 32 queue entries
+       beside the tag compare, so the init and abort are busy and the proceed
+       links behind the waiting entry. The plan describes the compare and its
+       place in the S1 budget.
+     - ``test=cases`` (``review_waiting_handle_lookup``), placed timing at the
+       slow corner
+   * - R10
+     - A commit waits without a way in a set whose third way is freed by an
+       update and taken by a new miss one cycle later, again and again. With
+       W heads waiting it is retried about once in 10 W cycles, so its wait
+       has no bound. In the bench it waited 1,326 cycles, through 54 fills of
+       other handles of its set.
+     - medium
+     - Open, as the RTL is frozen. A proposed change links the waiting heads
+       of a set in arrival order, retries only the oldest, and keeps new
+       misses and inits off the set meanwhile, which bounds the wait to about
+       10 W cycles after a way of the set may be taken. The plan states the
+       present behaviour.
+     - ``test=cases`` (``review_waiting_miss_starved``), which passes, since
+       the bench bounds no answer time
+   * - R11
+     - A stream of evicting inits at the rate of the three victim buffers
+       keeps a write beat ready in every cycle, and victim beats always go
+       first, so a fill read waits until the stream ends. In the bench it
+       waited 361 cycles.
+     - medium
+     - Open, as the RTL is frozen. A proposed change lets a read that has
+       waited behind one whole eviction go before the next. The plan states
+       the present behaviour.
+     - ``test=cases`` (``review_fill_read_behind_victims``), which passes
+   * - R12
+     - A proceed replayed after a fill pins H while a second proceed is still
+       queued, and a third arrives. The step table gave it both the pinned
+       column (busy at once) and the queued one (resolved at its replay).
+     - low
+     - None in the RTL, which queues it. The specification now says that the
+       third column applies whenever the handle has queued steps.
+     - ``test=cases`` (``review_queued_pinned``), which met the case in a
+       traced run. The bench cannot tell the two columns apart, because it
+       sends no update to a handle with open steps.
+   * - R13
+     - H is aborted while pinned, the update that ends its fetch frees the
+       way, and a miss on X takes it. Had abort pending survived, X's way
+       would be freed when its own count returned to zero, and its context
+       lost.
+     - low
+     - None in the RTL. An init or a miss that takes the way, and the fill
+       write, clear abort pending. The specification now says so.
+     - ``test=cases`` (``review_abort_way_reuse``), which fails on an RTL
+       copy that keeps the bit
+   * - R14
+     - The protocol models predate the miss path, so queueing without a way,
+       retries, the fill list and the shared request register are unchecked
+       by them, and R7 to R11 lie outside what they proved.
+     - low
+     - None in the RTL. The plan's section on the protocol models states the
+       gap.
+     - no model run; the scenario cases above cover single traces only

@@ -145,8 +145,19 @@ abort      the way is freed; ok              abort pending is set;  not resident
                                              returns to zero
 =========  ================================  =====================  ===========================================
 
+The third column applies whenever the handle has queued steps, even when it
+is resident and pinned. A proceed or commit then joins the queue behind those
+steps and is resolved when it is replayed, against the count at that time.
+For example, a proceed that waited for a fill is replayed and pins the
+handle, and a second proceed is still queued when a third arrives. The third
+is queued too, and it is busy only if the handle is still pinned at its
+replay. If an update has returned the count to zero by then, it is resolved
+as in the first column.
+
 A busy step changes nothing but the pseudo-LRU bits of Victim choice. An init
-to a resident, unpinned handle also clears abort pending.
+to a resident, unpinned handle also clears abort pending. Abort pending
+belongs to the context in the way, so a way that an init or a miss takes for
+another handle starts with it clear.
 
 A commit's merged row is written three cycles after its lookup. A step to a
 resident handle whose commit write is still pending waits until the write is
@@ -161,11 +172,14 @@ it evicts a way chosen as in Victim choice. An init that must evict waits while
 no victim buffer is free, or while a commit looked up two cycles before on its
 bank holds the cycle that the init's own write needs. It is not busy.
 
-A proceed or commit miss joins the replay queue, and its handle starts filling
-at once if a way may be taken (by the same rule as an init), a fill slot is
-free and, when it must evict, a victim buffer is free. Otherwise it waits in the
-queue without a way, and the oldest queued step of its handle is retried later.
-A miss is never busy.
+A proceed or commit miss joins the replay queue. If its handle has no queued
+steps yet, the handle starts filling at once when a way may be taken (by the
+same rule as an init), a fill slot is free and, when it must evict, a victim
+buffer is free. Otherwise the miss waits in the queue without a way, and the
+oldest queued step of its handle is retried later until it takes a way. A step
+whose handle already has queued steps joins the queue behind them and never
+takes a way of its own, so a handle is filled into one way at most. A miss is
+never busy.
 
 Victim choice
 -------------
@@ -196,6 +210,8 @@ Init and abort never read memory and never join the replay queue. A queued
 proceed or commit waits until its context has been read back into a way. All
 queued steps of one handle are then replayed in arrival order, before any newer
 step to that handle, and the way is not evicted until the last of them has been
+replayed. A step that joins the queue behind them while they are being
+replayed counts among them, so the way is also kept until it has been
 replayed. A step counts as queued from its lookup, not from its transfer at
 the port. A step that still waits in the front end when the last queued step
 of its handle has been replayed does not hold the way, so the context may be
