@@ -144,7 +144,7 @@ define run_step
 	fi
 endef
 
-.PHONY: cts route eco final gds views signoff
+.PHONY: cts route eco final gds views views-commit signoff
 
 cts: place
 	$(call run_stage,4_cts,$(CTS_INPUTS),flow/cts.tcl)
@@ -173,14 +173,26 @@ gds: final
 
 # Timing views are written one corner a session, since a session with several corners
 # gives every view the slow corner's clock-to-output
-VIEWS_RUN = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl
+VIEWS_RUN = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DATABASE=$(PNR_DIR)/6_final.odb VIEWS_TARGET=views \
+    $(PNR_RUN) flow/views.tcl
 
-views: final
+views: gds
 	@mkdir -p $(VIEWS_DIR)
 	$(call run_step,7_views_slow,$(VIEWS_INPUTS),$(VIEWS_DIR)/rqc_slow.lib,VIEW_CORNER=slow $(VIEWS_RUN))
 	$(call run_step,7_views_typical,$(VIEWS_INPUTS),$(VIEWS_DIR)/rqc_typical.lib,VIEW_CORNER=typical $(VIEWS_RUN))
 	$(call run_step,7_views_fast,$(VIEWS_INPUTS),$(VIEWS_DIR)/rqc_fast.lib,VIEW_CORNER=fast $(VIEWS_RUN))
+	cp $(PNR_DIR)/6_final.gds $(VIEWS_DIR)/rqc.gds
 	@ls -l $(VIEWS_DIR)
+
+# The A0 abstract and timing models are committed under views/, and sign-off checks that
+# they equal the built ones
+COMMITTED_VIEWS = rqc.lef rqc_slow.lib rqc_typical.lib rqc_fast.lib
+
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+
+signoff: views
 
 # The whole sign-off, then the scan shift and reset checks on the final netlist. Every
 # part runs, and the target fails if any of them failed.

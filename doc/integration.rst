@@ -2,75 +2,324 @@
 Integration notes
 =================
 
-``rqc`` is a flat hard block with eight SRAM macros, placed once per shader
-core. It abuts the shader on its west edge and the intersection unit on its
-east edge, and its memory port on the south edge is routed to the L1. This
-note gives what the chip team needs to place, connect, time and test it. The
-ports and registers themselves are specified in the interface specification.
+``rqc`` is a flat hard block with eight ``fakeram7_64x256`` macros, placed
+once in each shader core. Its die is 189.108 um wide and 218.160 um high. It
+abuts the shader on its west edge and the intersection unit on its east edge,
+its memory port on the south edge is routed to the L1, and the register bus,
+clocks, resets and scan come in on the north edge. This note gives what the
+chip team needs to place, connect, time and test the block, and how we
+rebuild each revision. The ports and registers themselves are specified in
+the interface specification.
 
-Clocks and resets
-=================
+Hand-off views
+==============
+
+Every view is written by make from the final layout database of a revision.
+A0 goes to ``build/views`` and B0 to ``build/b0_views``, with the same file
+names. The timing views are written one corner a session, because a session
+that loads several corners gives every view the slow corner's clock-to-output.
+
+==========================  ===========================================
+file                        contents
+==========================  ===========================================
+``rqc.gds``                 layout, with the platform's cells merged in
+``rqc.lef``                 abstract: pins, supply straps, obstructions
+``rqc_slow.lib``            timing model at SS (0.63 V, 100 C)
+``rqc_typical.lib``         timing model at TT (0.7 V, 25 C)
+``rqc_fast.lib``            timing model at FF (0.77 V, 0 C)
+``rqc.v``                   netlist, without fill and tap cells
+``rqc_CORNER.spef``         parasitics, one file for each corner
+``rqc_MODE_CORNER.sdc``     constraints of ``func`` and ``shift``, one
+                            file for each corner
+==========================  ===========================================
+
+The A0 abstract and timing models are also committed under ``views/``.
+Sign-off checks that they equal the ones built from the current layout, so
+after every A0 layout we copy them again with ``make views-commit``.
+
+The kit gives one set of extraction rules, so the three parasitic files are
+alike. The SRAM macros have a typical view only, which the constraints derate
+by 10% in both directions. Any figure that rests on an SRAM delay is therefore
+an estimate at the slow and fast corners, and the second line of each
+Liberty file says how far the model depends on them. In the A0 layout of run
+09 no port arc passes an SRAM, and the worst register path through one has
+484.4 ps of setup slack at SS, so neither the port arcs nor the minimum
+period rest on the SRAM model.
+
+Pins
+====
+
+Signal pins sit on the die edge in bit order, alternating between two layers
+on each edge so that each layer carries every other pin. Positions below are
+in um from the die's lower left corner, along the edge, and are read from the
+final DEF.
+
+West edge (x = 0), M4 and M6:
+
+=====================  ===  ====  ============
+port                   dir  bits  position
+=====================  ===  ====  ============
+``sh_status_data``     out  64    4.3 to 38.4
+``sh_status_valid``    out  1     38.9
+``sh_status_ready``    in   1     39.5
+``sh_step_valid``      in   1     40.0
+``sh_step_ready``      out  1     40.6
+``sh_step_cmd``        in   64    41.1 to 75.2
+``sh_step_payload``    in   256   75.8 to 213.9
+=====================  ===  ====  ============
+
+East edge (x = 189.108), M4 and M6:
+
+=====================  ===  ====  ==============
+port                   dir  bits  position
+=====================  ===  ====  ==============
+``ix_ctx_tag``         out  16    4.1 to 7.6
+``ix_ctx_valid``       out  1     7.8
+``ix_ctx_ready``       in   1     8.0
+``ix_ctx_data``        out  512   8.3 to 125.5
+``ix_upd_valid``       in   1     125.7
+``ix_upd_ready``       out  1     126.0
+``ix_upd_data``        in   384   126.2 to 214.0
+=====================  ===  ====  ==============
+
+South edge (y = 0), M5 and M7:
+
+=====================  ===  ====  ==============
+port                   dir  bits  position
+=====================  ===  ====  ==============
+``mem_req_valid``      out  1     4.1
+``mem_req_ready``      in   1     4.5
+``mem_req_write``      out  1     4.8
+``mem_req_addr``       out  40    5.1 to 17.8
+``mem_req_data``       out  256   18.1 to 101.1
+``mem_rsp_valid``      in   1     101.4
+``mem_rsp_ready``      out  1     101.7
+``mem_rsp_data``       in   256   102.0 to 185.0
+=====================  ===  ====  ==============
+
+North edge (y = 218.160), M5 and M7:
+
+=====================  ===  ====  ==============
+port                   dir  bits  position
+=====================  ===  ====  ==============
+``apb_clk``            in   1     4.3
+``apb_rst_n``          in   1     4.9
+``apb_psel``           in   1     5.4
+``apb_penable``        in   1     6.0
+``apb_pwrite``         in   1     6.6
+``apb_paddr``          in   12    7.2 to 13.5
+``apb_pwdata``         in   32    14.1 to 32.0
+``apb_prdata``         out  32    32.6 to 50.5
+``apb_pready``         out  1     51.0
+``apb_pslverr``        out  1     51.6
+``rst_n``              in   1     52.9
+``clk``                in   1     54.9
+``scan_en``            in   1     134.1
+``scan_in``            in   16    135.7 to 159.2
+``scan_out``           out  16    160.8 to 184.3
+=====================  ===  ====  ==============
+
+A pin is a small rectangle at the edge, 0.024 um wide on M4 and M5 and
+0.032 um on M6 and M7, reaching 0.084 um or 0.07 um into the block. The
+abutting neighbours must place their pins to match, bit for bit. The
+abstract obstructs M1 to M9 over the whole die, so the chip routes nothing
+across the block and reaches each pin from outside its edge.
+
+Clocks
+======
 
 =============  ==========  ===================================================
-port           period      notes
+clock          period      relation
 =============  ==========  ===================================================
-``clk``        1.0 ns      core clock, locked 1:16 to the 16 Gb/s memory pin
-                           rate, so the memory port is synchronous to it
+``clk``        1.0 ns      core clock, locked 1:16 to the memory pin rate of
+                           16 Gb/s, so the memory port is synchronous to it
 ``apb_clk``    10 ns       asynchronous to ``clk``; only the register block
                            runs on it
 =============  ==========  ===================================================
 
-In scan shift every clock runs at 10 ns. No clock is divided inside the block.
+In scan shift both clocks run at 10 ns. No clock is divided or generated
+inside the block. Configuration and status cross between the two clocks by a
+request and acknowledge handshake, so the chip needs no phase relation
+between them. The constraints bound every crossing path to one ``clk``
+period and take no hold check across it.
 
-``rst_n`` and ``apb_rst_n`` are active low and asynchronous at the port. Each is
-synchronized into its own domain by two registers. ``rst_n`` resets the whole
-``clk`` domain, so the shader side, the intersection unit and the L1 port must
-be reset together with the block. ``apb_rst_n`` can be applied alone at any time.
+Port budgets count from the mean clock arrival at the block's registers, so
+the chip's clock tree should deliver each clock to its neighbours' registers
+at that arrival. The timing models carry the insertion delay of each clock
+as clock tree path arcs, and the hand-off constraints state the mean arrival
+at their corner in their header. Sign-off holds the clock of every register
+behind a port within 50 ps of the mean, and run 09 measured 41.5 ps at SS.
 
-Port timing
-===========
+Resets
+======
 
-Input and output delays are budgets from the mean clock arrival at the block's
-registers, with minimum delays of zero.
+Both resets are active low and asynchronous at the port. Each is
+synchronized into its own clock domain by two registers, so it acts within
+two cycles of that clock and ends two cycles after the port rises. The
+constraints only bound the wire from each reset port to its first
+synchronizer stage, to one ``clk`` period.
 
-=============  =======  =========  ===================================
-ports          edge     budget     neighbour
-=============  =======  =========  ===================================
-``sh_*``       west     450 ps     shader, abutting
-``ix_*``       east     400 ps     intersection unit, abutting
-``mem_*``      south    550 ps     L1, routed
-``apb_*``      north    5 ns       register bus
-=============  =======  =========  ===================================
+``rst_n`` alone resets the whole ``clk`` domain: tags, counts, the replay
+queue and all work in flight, so every resident context is lost. The shader
+side, the intersection unit and the L1 port must be reset together with the
+block. The three readies and the three valids of the ``clk`` ports stay low
+for the whole reset. After it, ``ix_upd_ready`` and ``mem_rsp_ready`` rise at
+once, and ``sh_step_ready`` waits until the core has its configuration from
+the APB side, up to about 102 cycles after ``rst_n`` rises. CTX_BASE keeps its
+value.
 
-Every data and valid input goes straight to a register, and every output comes
-from a register. The exceptions are the ready inputs ``ix_ctx_ready``,
-``sh_status_ready`` and ``mem_req_ready``, which drive their output buffer's pop
-and clock-gate enable directly, so they carry logic inside the block's
-budget. The port drivers assumed at sign-off are ``BUFx4_ASAP7_75t_R``, with
-loads of 4 fF on the abutting edges and 10 fF elsewhere.
+``apb_rst_n`` alone resets the APB side and leaves the core untouched. While
+it lasts, ``apb_pready`` is low. When it ends, the APB side reloads its copy
+of the configuration from the core before it completes an access. The
+interface specification, section Resets, gives the overlapping cases and the
+A0 limitation of a write just before an APB reset.
 
-Test
-====
+Port budgets
+============
 
-The block is full mux-D scan with 16 chains (``scan_in[15:0]`` and
-``scan_out[15:0]``), split by clock domain: chains 0 to 14 hold the ``clk``
-registers and chain 15 the ``apb_clk`` registers. ``scan_en`` is low in
-functional mode. It also forces every clock gate open, so shift reaches every
-register. The chains invert, because the kit's scan flop has only an inverted
-output, and the chain lengths are listed with the hand-off views.
+The budgets are input and output delays from the mean clock arrival, in the
+functional mode. Minimum delays are zero, so the neighbour's hold margin is
+its own clock-to-output and wire. The inputs are driven by
+``BUFx4_ASAP7_75t_R`` at sign-off.
+
+=============  =======  ===========  ==========  ==========  ===========
+ports          edge     clock        input       output      output load
+=============  =======  ===========  ==========  ==========  ===========
+``sh_*``       west     ``clk``      450 ps      450 ps      4 fF
+``ix_*``       east     ``clk``      400 ps      400 ps      4 fF
+``mem_*``      south    ``clk``      550 ps      550 ps      10 fF
+``apb_*``      north    ``apb_clk``  5 ns        5 ns        10 fF
+=============  =======  ===========  ==========  ==========  ===========
+
+Every data and valid input goes straight to a register, and every output
+comes from a register. The ready inputs ``ix_ctx_ready``, ``sh_status_ready``
+and ``mem_req_ready`` are the exception: they drive their output buffer's pop
+and a clock-gate enable directly, so they carry logic inside the block's
+budget.
+
+The resets and the scan ports have no budget in either mode. Each path from
+``rst_n``, ``apb_rst_n`` and ``scan_in`` and to ``scan_out`` is bounded to one
+``clk`` period instead, and ``scan_out`` drives 10 fF.
+
+In scan shift the neighbours are in test as well, so the functional ports
+have no budget either. Their paths are bounded instead, to one ``clk`` period
+for the step, link and memory ports and to 5 ns for APB, and every output
+drives 10 fF. ``scan_en`` is held low in the functional mode and high in
+shift.
+
+Every clock has 30 ps of setup and 8 ps of hold uncertainty, and cell and
+wire delays are derated by 5% early and late, the SRAM delays by 10%.
+
+Hand-off constraints
+--------------------
+
+The committed constraints name the mean clock arrival through a helper of
+the sign-off command, which places a reference pin inside the block. The
+hand-off constraints can be read alone instead. Each input delay has the corner's
+mean arrival added and each output delay has it taken off, so that both
+count from the clock edge at the port. For example, with a mean ``clk``
+arrival of 338.2 ps at SS in run 09's layout, the 450 ps input budget of
+``sh_step_valid`` becomes a maximum input delay of 788.2 ps and a minimum of
+338.2 ps.
+
+On run 09's layout at SS the hand-off constraints gave the same worst slack
+as the committed ones on every input group of the functional ``clk`` ports,
+and up to 6.1 ps less on the ``clk`` outputs, because without a reference pin
+the timer removes no common clock path pessimism between launch and capture.
+APB outputs lost up to 21.5 ps against about 4.6 ns of slack.
+
+The drivers are kept on every input but ``clk`` and ``apb_clk``. The timing
+models are written with no driver at all, since a driving cell on a port is
+counted into every arc of the model and the chip adds its own driver again.
+The models are written in the functional mode and leave out path
+exceptions named with ``-to`` or ``-through``, so the bounded paths to
+``scan_out`` are timed there as ordinary clocked paths, which is tighter than
+the block's own constraints.
 
 Power
 =====
 
-The block's supply pins are ``VDD`` and ``VSS`` on M9, as a mesh over the whole
-block. Signals route on M1 to M7 only, so the chip may route M8 and M9 across
-the block away from the mesh. The static IR-drop limit of 2% per rail is the
-block's share of the chip's budget, counted at the block's M9 pins with 6 mW
-for each SRAM macro.
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's mesh: 18
+straps for each rail, 1.6 um wide at a 10.8 um pitch, running upright across
+the block with the two rails interleaved. M8 carries straps across them, and
+straps on M5 to M7 bring the current down to the M1 and M2 rails. The chip
+joins its grid to every strap on M9.
 
-Revisions
-=========
+The block's share of the static IR-drop budget is 2% of the supply on each
+rail, counted from its M9 pins to its cells at the workload's power with
+6 mW for each SRAM macro. Sign-off feeds each rail over all of its M9 pins, so
+the chip's grid must hold the drop up to those pins within the rest of the
+chip's budget. Run 09 measured 0.77% inside the block, at 94.6 mW.
 
-A0 and B0 have the same ports, pins, outline and power grid. B0 is a metal-only
-change from spare cells, and its two changes are described in the interface
-specification, section Revision B0.
+Scan
+====
+
+The block is full mux-D scan with 16 chains, split by clock domain. Chains 0
+to 14 hold the ``clk`` registers and chain 15 the ``apb_clk`` registers. The
+chains are stitched in the layout, and the spare flops join them.
+
+============  =========================  ===========  ======================
+chain         ports                      clock        length in run 09
+============  =========================  ===========  ======================
+0 to 10       ``scan_in[n]``,            ``clk``      1,186
+              ``scan_out[n]``
+11 to 14      ``scan_in[n]``,            ``clk``      1,185
+              ``scan_out[n]``
+15            ``scan_in[15]``,           ``apb_clk``  142
+              ``scan_out[15]``
+============  =========================  ===========  ======================
+
+``scan_en`` selects the scan input of every flop and forces every clock gate
+open, so shift reaches every register. It is low in functional mode. The
+kit's scan flop has only an inverted output, so the data inverts at every
+flop. The tester shifts at 10 ns on both clocks. In run 09 the scan shift
+simulation of the final netlist passed every chain.
+
+Revisions A0 and B0
+===================
+
+B0 is a metal-only change of A0 made from spare cells. It has the same ports,
+pins, outline, power grid and cells in the same places, and changes only M1
+to M7 and the vias between them. Before sign-off we compare the two GDS
+files on every other layer, and every compared layer must come out empty.
+
+B0 changes the logic in two places, and nothing at the ports:
+
+* A step that lost its bank to an update in one cycle wins it in the next, by
+  one aging flop for each bank (``u_tag.step_priority_q``).
+* ``EVICT_HIT``, bit 1 of STATUS, is set when a step names a handle whose
+  context is being evicted, and cleared by writing a one. In A0 it reads zero
+  (``u_tag.evict_hit_q``).
+
+Both hook flops are already in A0, with their D tied low, on ungated ``clk``
+leaves and on the scan chains, so the paths from them into the B0 logic are
+timed in A0 already. The spare cells that B0 consumed, with the net each one
+now drives and the register it feeds, and the groups that remain for a later
+revision, with their distance from the hook flops, are listed in Spare cells
+of revision B0, which ``make b0-spares`` writes under ``views/``.
+
+Rebuilding
+==========
+
+Each target runs what it needs before it, and each layout stage runs again
+only when its inputs changed. The tools behind each step are named in the
+Tools notes of the ``tools`` folder.
+
+=========================  ==================================================
+target                     result
+=========================  ==================================================
+``make gds``               A0 layout and GDS in ``build/pnr``
+``make views``             A0 hand-off views in ``build/views``
+``make views-commit``      the A0 abstract and timing models copied to
+                           ``views/``
+``make signoff``           A0 sign-off, with the views and the comparison of
+                           the A0 and B0 base layers
+``make b0-gds``            B0 layout and GDS in ``build/pnr_b0``, made from
+                           the A0 database by the metal-only ECO
+``make b0-views``          B0 hand-off views in ``build/b0_views``
+``make b0-spares``         the B0 spare list in ``views/``, from the B0 and A0
+                           databases
+``make gds-compare``       the base-layer comparison of the A0 and B0 GDS
+``make test-gds-compare``  the comparison run on bad inputs, each of which
+                           it must fail
+=========================  ==================================================

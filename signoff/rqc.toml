@@ -83,3 +83,12 @@ reason = "the SP field and the reserved bits of the update's stack row; the upda
 what = "unread_input"
 names = ["ix_upd_data[276]", "ix_upd_data[277]", "ix_upd_data[278]", "ix_upd_data[279]", "ix_upd_data[280]", "ix_upd_data[281]", "ix_upd_data[282]", "ix_upd_data[283]", "ix_upd_data[284]", "ix_upd_data[285]", "ix_upd_data[286]", "ix_upd_data[287]", "ix_upd_data[288]", "ix_upd_data[289]", "ix_upd_data[290]", "ix_upd_data[291]", "ix_upd_data[292]", "ix_upd_data[293]", "ix_upd_data[294]", "ix_upd_data[295]", "ix_upd_data[296]", "ix_upd_data[297]", "ix_upd_data[298]", "ix_upd_data[299]", "ix_upd_data[300]", "ix_upd_data[301]", "ix_upd_data[302]", "ix_upd_data[303]", "ix_upd_data[304]", "ix_upd_data[305]", "ix_upd_data[306]", "ix_upd_data[307]", "ix_upd_data[308]", "ix_upd_data[309]", "ix_upd_data[310]", "ix_upd_data[311]", "ix_upd_data[312]", "ix_upd_data[313]", "ix_upd_data[314]", "ix_upd_data[315]", "ix_upd_data[316]", "ix_upd_data[317]", "ix_upd_data[318]", "ix_upd_data[319]", "ix_upd_data[320]", "ix_upd_data[321]", "ix_upd_data[322]", "ix_upd_data[323]", "ix_upd_data[324]", "ix_upd_data[325]", "ix_upd_data[326]", "ix_upd_data[327]", "ix_upd_data[328]", "ix_upd_data[329]", "ix_upd_data[330]", "ix_upd_data[331]", "ix_upd_data[332]", "ix_upd_data[333]", "ix_upd_data[334]", "ix_upd_data[335]", "ix_upd_data[336]", "ix_upd_data[337]", "ix_upd_data[338]", "ix_upd_data[339]", "ix_upd_data[340]", "ix_upd_data[341]", "ix_upd_data[342]", "ix_upd_data[343]", "ix_upd_data[344]", "ix_upd_data[345]", "ix_upd_data[346]", "ix_upd_data[347]", "ix_upd_data[348]", "ix_upd_data[349]", "ix_upd_data[350]", "ix_upd_data[351]", "ix_upd_data[352]", "ix_upd_data[353]", "ix_upd_data[354]", "ix_upd_data[355]", "ix_upd_data[356]", "ix_upd_data[357]", "ix_upd_data[358]", "ix_upd_data[359]", "ix_upd_data[360]", "ix_upd_data[361]", "ix_upd_data[362]", "ix_upd_data[363]", "ix_upd_data[364]", "ix_upd_data[365]", "ix_upd_data[366]", "ix_upd_data[367]", "ix_upd_data[368]", "ix_upd_data[369]", "ix_upd_data[370]", "ix_upd_data[371]", "ix_upd_data[372]", "ix_upd_data[373]", "ix_upd_data[374]", "ix_upd_data[375]", "ix_upd_data[376]", "ix_upd_data[377]", "ix_upd_data[378]", "ix_upd_data[379]", "ix_upd_data[380]", "ix_upd_data[381]", "ix_upd_data[382]", "ix_upd_data[383]"]
 reason = "reserved bits of the update, which the interface specification has the block ignore"
+
+# Hand-off views of A0, committed from make views-commit
+[[rebuilt]]
+committed = "views/rqc.lef"
+built = "build/views/rqc.lef"
+
+[[rebuilt]]
+committed = "views/rqc_*.lib"
+built = "build/views/rqc_*.lib"
