@@ -62,3 +62,74 @@ test-equivalence: build/synth/rqc.v
 	fi
 
 FORCE:
+
+# Synthesis of a revision's source tree, by default B0's: the script and libraries of A0,
+# with the RTL taken from B0_SRC/rtl. The script reads rtl/ and constraints/ from its
+# working folder, so it runs in a folder that links both.
+B0_SRC ?= build/b0/src
+B0_SYNTH_DIR ?= build/b0/synth
+
+.PHONY: synth-b0 equivalence-b0-synth
+
+synth-b0: $(B0_SYNTH_DIR)/rqc.v
+
+$(B0_SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@ls $(B0_SRC)/rtl/*.sv > /dev/null 2>&1 || { echo "synth-b0: no RTL in $(B0_SRC)/rtl" >&2; exit 1; }
+	@{ echo "WAYS=$(WAYS)"; echo $(SYNTH_LIBS); $(SYNTH) --version; \
+	    cd $(B0_SRC) && sha256sum rtl/*.sv; cd $(CURDIR) && sha256sum constraints/*.sdc tools/synth.tcl; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(B0_SYNTH_DIR)/rqc.v: $(B0_SYNTH_DIR)/inputs.sha256
+	rm -rf $@ $(B0_SYNTH_DIR)/stages $(B0_SYNTH_DIR)/work
+	@mkdir -p $(B0_SYNTH_DIR)/work
+	@ln -s $(abspath $(B0_SRC)/rtl) $(B0_SYNTH_DIR)/work/rtl
+	@ln -s $(CURDIR)/constraints $(B0_SYNTH_DIR)/work/constraints
+	@echo "synth-b0: WAYS=$(WAYS), RTL from $(B0_SRC)/rtl, log in $(B0_SYNTH_DIR)/synth.log"
+	@cd $(B0_SYNTH_DIR)/work && SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(CURDIR)/tools/synth.tcl $(WAYS) \
+	    $(abspath $(B0_SYNTH_DIR)) $(SYNTH_LIBS) > $(abspath $(B0_SYNTH_DIR))/synth.log 2>&1 \
+	    || { tail -n 40 $(abspath $(B0_SYNTH_DIR))/synth.log; exit 1; }
+	@grep -E '^(Warning|ERROR)|FLOW-04[0-6]' $(B0_SYNTH_DIR)/synth.log || true
+	@cat $(B0_SYNTH_DIR)/summary.txt
+
+# The synthesized B0 netlist against the B0 RTL
+equivalence-b0-synth: $(B0_SYNTH_DIR)/rqc.v
+	@EQCHECK_RTL_DIR=$(B0_SRC)/rtl $(EQCHECK_RUN) $(B0_SYNTH_DIR)/rqc.v $(B0_SYNTH_DIR)/stages $(WAYS) \
+	    build/eqcheck/b0_synth -- $(SYNTH_LIBS)
+
+# Mutants of the RTL, each a patch in tests/cases/mutants, against the RTL itself. The
+# index there gives the answer that each must get: a proof (exit 0) or a difference
+# (exit 1). Any other exit, a time-out included, fails the target.
+MUTANT_DIR = tests/cases/mutants
+MUTANT_WORK ?= build/eqcheck/mutants
+MUTANT_BUDGET_S ?= 900
+MUTANT_RUN = GATESYN=$(SYNTH) EQCHECK=$(EQCHECK) EQCHECK_BUDGET_S=$(MUTANT_BUDGET_S) tools/eqcheck/prove_mutant.sh
+
+.PHONY: prove-mutants
+
+prove-mutants:
+	@mkdir -p $(MUTANT_WORK); passed=0; failed=0; \
+	while read -r number expected rest; do \
+	    case "$$number" in ''|'#'*) continue ;; esac; \
+	    case "$$expected" in equivalent) want=0 ;; different) want=1 ;; \
+	        *) echo "$$number: unknown answer '$$expected' in $(MUTANT_DIR)/index.txt"; failed=$$((failed + 1)); continue ;; esac; \
+	    status=0; \
+	    $(MUTANT_RUN) $(MUTANT_DIR)/$$number.patch $(WAYS) $(MUTANT_WORK)/$$number -- $(SYNTH_LIBS) \
+	        < /dev/null > $(MUTANT_WORK)/$$number.log 2>&1 || status=$$?; \
+	    if [ $$status -eq $$want ]; then \
+	        echo "$$number: $$expected as expected (exit $$status)"; passed=$$((passed + 1)); \
+	    else \
+	        echo "$$number: FAILED, expected $$expected (exit $$want), got exit $$status: $$(grep -m1 'Verdict' $(MUTANT_WORK)/$$number.log)"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done < $(MUTANT_DIR)/index.txt; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The B0 final netlist against the B0 RTL, with the B0 synthesis as hints. Without a named
+# reset the checker finds no relation between the registers that the spare gates read and
+# ends without an answer, so both designs start from both resets.
+B0_EQCHECK_RESET = {rst_n: 0, apb_rst_n: 0}
+
+b0-equivalence: b0-final b0-synth
+	@EQCHECK_RTL_DIR=$(B0_SRC)/rtl EQCHECK_RESET="$(B0_EQCHECK_RESET)" $(EQCHECK_RUN) $(B0_LAYOUT_DIR)/6_final.v \
+	    $(B0_SYNTH_DIR)/stages $(WAYS) build/eqcheck/b0_final -- $(SYNTH_LIBS)

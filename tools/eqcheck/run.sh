@@ -1,6 +1,9 @@
 #!/usr/bin/env bash
 # Proves a netlist of rqc equal to the RTL with eqcheck.
 # Usage: run.sh NETLIST STAGES WAYS WORK_DIR [--flip-gate] -- LIBERTY...
+# EQCHECK_RTL_DIR names the RTL folder (rtl by default), for a revision's own tree.
+# EQCHECK_RESET, a map such as "{rst_n: 0}", has both designs start from that reset, held for
+# EQCHECK_RESET_CYCLES ticks.
 set -euo pipefail
 
 netlist=$1
@@ -21,7 +24,13 @@ here=$(cd "$(dirname "$0")" && pwd)
 gatesyn=${GATESYN:-gatesyn}
 eqcheck=${EQCHECK:-eqcheck}
 budget=${EQCHECK_BUDGET_S:-3600}
+rtl_dir=${EQCHECK_RTL_DIR:-rtl}
+threads=${EQCHECK_THREADS:-8}
 
+if ! ls "$rtl_dir"/*.sv > /dev/null 2>&1; then
+    echo "run.sh: no RTL in $rtl_dir" >&2
+    exit 2
+fi
 for input in "$netlist" "$stages/ladder.txt" "${libs[@]}"; do
     [ -e "$input" ] || { echo "run.sh: missing $input" >&2; exit 2; }
 done
@@ -40,7 +49,7 @@ done
 
 # Reference without the scan outputs, which the RTL ties low
 "$gatesyn" ref --top rqc -G "WAYS=$ways" "${lib_words[@]}" --remove-port scan_out \
-    --findings "$work/in/reference.findings" -o "$work/in/reference.v" rtl/*.sv
+    --findings "$work/in/reference.findings" -o "$work/in/reference.v" "$rtl_dir"/*.sv
 
 # Netlist copy without the scan outputs
 python3 "$here/copy_netlist.py" "$netlist" "$work/in/netlist.v" --remove-port scan_out "${flip[@]}"
@@ -58,7 +67,11 @@ for lib in "${libs[@]}"; do
     liberty+="${liberty:+, }'$(cd -P "$(dirname "$lib")" && pwd)/$(basename "$lib")'"
 done
 sed -e "s|@LIBERTY@|$liberty|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@BUDGET@|$budget|" \
+    -e "s|@THREADS@|$threads|" \
     "$here/job.yaml.in" > "$work/job.yaml"
+if [ -n "${EQCHECK_RESET:-}" ]; then
+    printf 'reset: %s\nreset_cycles: %s\n' "$EQCHECK_RESET" "${EQCHECK_RESET_CYCLES:-4}" >> "$work/job.yaml"
+fi
 
 cd "$work"
 start=$(date +%s)
