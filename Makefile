@@ -3,6 +3,7 @@
 include tools/tools.mk
 include tools/synth.mk
 include tools/sim.mk
+include eco/b0.mk
 
 PNR_DIR = build/pnr
 PYTHON ?= python3
@@ -192,20 +193,56 @@ views-commit: views
 	@mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
-signoff: views
-
-# The whole sign-off, then the scan shift and reset checks on the final netlist. Every
-# part runs, and the target fails if any of them failed.
-signoff: gds
+# The whole sign-off of both revisions, then the project's own checks: scan shift and reset
+# simulations, targets, the base-layer comparison of the two GDS files, the B0 equivalence
+# proof and the spare list. The two sign-off runs and the proof run side by side. Every part
+# runs, and the target fails if any of them failed.
+signoff: gds views b0-gds b0-views
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(PNR_DIR)/signoff.log 2>&1 || status=1; \
-	grep -E '^(FAIL|ERROR|SIGNOFF)|^ +(fail|error) ' $(PNR_DIR)/signoff.log; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	    > $(PNR_DIR)/signoff.log 2>&1 & a0=$$!; \
+	sleep 60; \
+	$(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_CORES) --out $(B0_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	    > $(B0_LAYOUT_DIR)/signoff.log 2>&1 & b0=$$!; \
+	$(MAKE) --no-print-directory b0-equivalence > $(B0_LAYOUT_DIR)/equivalence.log 2>&1 & proof=$$!; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$proof || { status=1; echo "b0-equivalence: FAILED"; }; tail -n 3 $(B0_LAYOUT_DIR)/equivalence.log; \
+	wait $$a0 || status=1; \
+	echo "rqc:"; grep -E '^(FAIL|ERROR|SIGNOFF)|^ +(fail|error) ' $(PNR_DIR)/signoff.log; \
+	wait $$b0 || status=1; \
+	echo "rqc_b0:"; grep -E '^(FAIL|ERROR|SIGNOFF)|^ +(fail|error) ' $(B0_LAYOUT_DIR)/signoff.log; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see $(PNR_DIR)/signoff.log, $(B0_LAYOUT_DIR)/signoff.log"; fi; \
+	exit $$status
+
+# The B0 half alone: its sign-off run and the checks that concern it
+signoff-b0: gds b0-gds b0-views
+	@status=0; \
+	$(MAKE) --no-print-directory b0-equivalence > $(B0_LAYOUT_DIR)/equivalence.log 2>&1 & proof=$$!; \
+	$(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_CORES) --out $(B0_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	    > $(B0_LAYOUT_DIR)/signoff.log 2>&1 || status=1; \
+	grep -E '^(FAIL|ERROR|SIGNOFF)|^ +(fail|error) ' $(B0_LAYOUT_DIR)/signoff.log; \
+	$(MAKE) --no-print-directory b0-checks || status=1; \
+	wait $$proof || { status=1; echo "b0-equivalence: FAILED"; }; tail -n 3 $(B0_LAYOUT_DIR)/equivalence.log; \
+	exit $$status
+
+# Own checks of the final layouts, each run whatever the others gave
+.PHONY: own-checks b0-checks signoff-b0
+own-checks:
+	@status=0; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(PNR_DIR)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck-rtl || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	$(MAKE) --no-print-directory test-check-targets || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see $(PNR_DIR)/signoff.log and $(SIGNOFF_OUT)"; fi; \
+	$(MAKE) --no-print-directory b0-checks || status=1; \
+	exit $$status
+
+b0-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(B0_LAYOUT_DIR)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory gds-compare || status=1; \
+	$(MAKE) --no-print-directory test-gds-compare || status=1; \
+	$(MAKE) --no-print-directory b0-spares || status=1; \
 	exit $$status
 
 # Targets that the sign-off command does not measure: utilization, spare reach, SLVT share, clock figures

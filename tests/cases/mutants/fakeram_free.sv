@@ -1,0 +1,10 @@
+// The macro's read data is left free
+module fakeram7_64x256 (
+    output logic [255:0] rd_out,
+    input  logic [5:0]   addr_in,
+    input  logic         we_in,
+    input  logic [255:0] wd_in,
+    input  logic         clk,
+    input  logic         ce_in
+);
+endmodule
