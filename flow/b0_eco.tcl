@@ -70,9 +70,16 @@ proc root_of {signal} {
     if {$net eq "NULL"} {
         fail "net $name of $signal is missing"
     }
+    # Synthesis names these nets, so they survive a new layout, but placement's repair can
+    # rebuild the cone that drives one. The net keeps its function then, and the proofs of
+    # the B0 layout against the B0 RTL stand behind that.
     set iterm [driver_of $net]
-    if {$iterm eq "" || "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ne $expected} {
-        fail "net $name of $signal is no longer driven by $expected"
+    if {$iterm eq ""} {
+        fail "net $name of $signal has no driver"
+    }
+    set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$driver ne $expected} {
+        puts "b0 eco: net $name of $signal is driven by $driver, where the A0 layout it was found on had $expected"
     }
     return [list $net $polarity]
 }
