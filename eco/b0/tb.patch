@@ -551,7 +551,7 @@ diff -ruN a/tb/rqc_tb.sv b/tb/rqc_tb.sv
    // Mixed traffic over a pool larger than the cache, with light or long backpressure
    task automatic test_random(input bit long);
      set_base(random_base());
-@@ -1581,6 +1793,133 @@
+@@ -1581,6 +1793,151 @@
      drain();
      release_all(handles, 1);
      drain();
@@ -663,6 +663,24 @@ diff -ruN a/tb/rqc_tb.sv b/tb/rqc_tb.sv
 +    expect_evict_hit(0, "after the second clear");
 +    evict_hit_against_update_error(handles[0], handle_in((bank + 1) % 4, set, 9));
 +
++    // Memory takes the state row alone, and the stack row waiting at the port keeps the
++    // context in eviction, after its victim buffer is free
++    board.memory_frozen = 0;
++    for (int tries = 0; tries < 20 && !board.eviction_state_taken[handles[0]]; tries++) begin
++      @(negedge clk);
++      mem_hold_cycles = 0;
++      @(negedge clk);
++      mem_hold_cycles = 1000000;
++      idle(4);
++    end
++    board.memory_frozen = 1;
++    if (!board.eviction_state_taken[handles[0]] || board.location[handles[0]] != LOC_EVICTING)
++      board.fail("memory did not take the state row of the eviction alone");
++    step_expect(OP_INIT, handles[0], CODE_BUSY);
++    expect_evict_hit(1, "after an init named a context whose stack row waits at the memory port");
++    clear_evict_hit();
++    expect_evict_hit(0, "after the fourth clear");
++
 +    // A queued proceed sets it at its lookup too, and is sent once memory moves
 +    proceed_id = queue_step(OP_PROCEED, handles[0]);
 +    wait_accepted(proceed_id);
@@ -685,7 +703,7 @@ diff -ruN a/tb/rqc_tb.sv b/tb/rqc_tb.sv
    endtask
  
    // Requests that meet on one bank or one handle
-@@ -1891,6 +2230,7 @@
+@@ -1891,6 +2248,7 @@
      mem_ready_percent = 85;
  
      for (int round = 0; round < 2; round++) begin
@@ -693,7 +711,7 @@ diff -ruN a/tb/rqc_tb.sv b/tb/rqc_tb.sv
        traffic = TRAFFIC_RANDOM;
        idle(1500);
        traffic = TRAFFIC_NONE;
-@@ -1927,11 +2267,31 @@
+@@ -1927,11 +2285,31 @@
        apb_read(REG_STATUS, value);
        if (!value[STATUS_UPD_ERR] || !value[STATUS_CORE_READY])
          board.fail($sformatf("STATUS reads 0x%08x after the dropped update", value));
@@ -725,7 +743,7 @@ diff -ruN a/tb/rqc_tb.sv b/tb/rqc_tb.sv
      // Traffic after reset must use the kept CTX_BASE
      traffic = TRAFFIC_RANDOM;
      idle(1500);
-@@ -1953,6 +2313,7 @@
+@@ -1953,6 +2331,7 @@
      mem_latency_max = 40;
      ctx_ready_percent = 90;
      status_ready_percent = 90;
@@ -733,7 +751,7 @@ diff -ruN a/tb/rqc_tb.sv b/tb/rqc_tb.sv
      traffic = TRAFFIC_RANDOM;
      idle(600);
  
-@@ -1968,9 +2329,31 @@
+@@ -1968,9 +2347,31 @@
      check_base_registers();
      repeat (20) @(posedge apb_clk);
      check_register(REG_STATUS);
