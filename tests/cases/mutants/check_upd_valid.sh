@@ -19,8 +19,7 @@ tasks=(tag step_fe evict_fill top)
 mkdir -p "$work"
 work=$(cd -P "$work" && pwd)
 rm -rf "$work"/upd_valid_*
-cp rtl/*.sv tb/models/icg_cell.sv "$here"/rqc_tag_upd_props.sv "$here"/rqc_select_props.sv \
-    "$here"/fakeram_free.sv "$here"/upd_valid.sby "$work/"
+cp rtl/*.sv tb/models/icg_cell.sv "$here"/rqc_*_props.sv "$here"/upd_valid.sby "$work/"
 
 # One fault for each part: an update writes the count of a way that is not valid, and
 # the three set decoders give more than one bit
@@ -39,7 +38,18 @@ if [ $broken -eq 1 ]; then
     break_rtl rqc.sv "port_set_oh\[s\] = ix_upd_data\[261:258\] == 4'(s);" "port_set_oh[s] = ix_upd_data[261:258] >= 4'(s);"
 fi
 
+# The top part keeps the update registers of rqc and replaces its other modules by
+# their ports alone, whose outputs the proof leaves free
 cd "$work"
+for module in rqc_apb_regs rqc_bank rqc_xbar rqc_tag rqc_step_fe rqc_evict_fill; do
+    python3 -c 'import re, sys
+text = open(sys.argv[1]).read()
+header = re.search(r"^module\s.*?\);", text, re.S | re.M)
+if header is None:
+    sys.exit("check_upd_valid.sh: no module header in " + sys.argv[1])
+open(sys.argv[2], "w").write(header.group(0) + "\nendmodule\n")' "$module.sv" "stub_$module.sv"
+done
+
 failed=0
 for task in "${tasks[@]}"; do
     status=0
