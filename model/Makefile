@@ -18,13 +18,19 @@ pipeline_SYMMETRY := exhaustive
 MODELS := messages pipeline
 
 # Each variant breaks one rule and must stop on the check named here.
-VARIANTS := messages.1 messages.2 messages.3 pipeline.1 pipeline.2 pipeline.3
+VARIANTS := messages.1 messages.2 messages.3 messages.4 messages.5 messages.6 \
+            pipeline.1 pipeline.2 pipeline.3 pipeline.4 pipeline.5
 messages.1_CHECK := context evicted before its queued steps replayed
 messages.2_CHECK := fill read overtakes the eviction's writes
 messages.3_CHECK := status of a step leaves ahead of an earlier step of its handle
+messages.4_CHECK := each fill waits in a way of its own
+messages.5_CHECK := fill data written into the way of another handle
+messages.6_CHECK := a queued miss without a way waits for a retry
 pipeline.1_CHECK := commit write has no read data
 pipeline.2_CHECK := read returns a context other than the last one written
 pipeline.3_CHECK := read returns a context other than the last one written
+pipeline.4_CHECK := each fill waits in a way of its own
+pipeline.5_CHECK := fill read overtakes the eviction's writes
 
 .PHONY: all variants clean $(MODELS) $(VARIANTS)
 

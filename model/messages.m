@@ -4,8 +4,11 @@ const
   WAYS: 2;
   HANDLES: 3;
   SLOTS: 2;
+  FILLS: 2;
   -- 0 as specified, 1 without the replay hold, 2 fill read not held behind
-  -- the eviction's write requests, 3 replay of any queued step of a handle
+  -- the eviction's write requests, 3 replay of any queued step of a handle,
+  -- 4 a miss may take a way that is filling, 5 the fill list retires its
+  -- newest fill, 6 a miss that finds no way is not retried
   VARIANT: 0;
 
 type
@@ -14,10 +17,11 @@ type
   bit_t: 0..1;
   slot_t: 0..SLOTS-1;
   depth_t: 0..SLOTS;
+  fill_index_t: 0..FILLS-1;
+  fill_count_t: 0..FILLS;
   beats_t: 0..1;
   op_t: enum { INIT, PROCEED, COMMIT, ABORT };
   status_t: enum { OK, SENT, DONE, BUSY };
-  fill_t: enum { F_IDLE, F_READ, F_DATA };
 
   -- stack row contents: hit 1 stands for +infinity, sp 1 for nodes left
   context_t: record
@@ -25,8 +29,10 @@ type
     sp: bit_t;
   end;
 
+  -- a filling way is taken for its handle but not yet valid
   way_rec: record
     valid: boolean;
+    filling: boolean;
     tag: handle_t;
     data: context_t;
     pinned: boolean;
@@ -34,11 +40,15 @@ type
     hold: boolean;
   end;
 
+  -- a queued step is ready once its context is resident, and the oldest
+  -- queued step of a handle records whether the handle has a way
   step_rec: record
     op: op_t;
     handle: handle_t;
     hit: bit_t;
     queued: boolean;
+    ready: boolean;
+    alloc: boolean;
   end;
 
   victim_rec: record
@@ -49,7 +59,13 @@ type
   end;
 
   fill_rec: record
-    state: fill_t;
+    handle: handle_t;
+    way: way_t;
+    issued: boolean;
+  end;
+
+  -- read data in memory's answer order
+  read_rec: record
     handle: handle_t;
     data: context_t;
   end;
@@ -78,7 +94,10 @@ var
   steps: array [slot_t] of step_rec;
   depth: depth_t;
   victim: victim_rec;
-  fill: fill_rec;
+  fills: array [fill_index_t] of fill_rec;
+  fill_count: fill_count_t;
+  reads: array [fill_index_t] of read_rec;
+  read_count: fill_count_t;
   memory: array [handle_t] of context_t;
   link: link_rec;
   unit: array [way_t] of owner_rec;
@@ -93,9 +112,14 @@ begin
   return exists w: way_t do ways[w].valid & ways[w].tag = h endexists;
 end;
 
+function filling(h: handle_t): boolean;
+begin
+  return exists w: way_t do ways[w].filling & ways[w].tag = h endexists;
+end;
+
 function in_transit(h: handle_t): boolean;
 begin
-  return (victim.valid & victim.handle = h) | (fill.state != F_IDLE & fill.handle = h);
+  return (victim.valid & victim.handle = h) | filling(h);
 end;
 
 function has_queued(h: handle_t): boolean;
@@ -113,9 +137,76 @@ begin
   return exists j: slot_t do j < i & steps[j].handle = h endexists;
 end;
 
+function oldest_new(i: slot_t): boolean;
+begin
+  return i < depth & !steps[i].queued & !(exists j: slot_t do j < i & !steps[j].queued endexists);
+end;
+
+function queue_head(i: slot_t): boolean;
+begin
+  return i < depth & steps[i].queued & !older_step(i, steps[i].handle);
+end;
+
+function free_way(w: way_t): boolean;
+begin
+  return !ways[w].valid & (VARIANT = 4 | !ways[w].filling);
+end;
+
 function victim_ok(w: way_t): boolean;
 begin
   return ways[w].valid & !ways[w].pinned & !ways[w].hold;
+end;
+
+function need_evict(): boolean;
+begin
+  return !(exists w: way_t do free_way(w) endexists);
+end;
+
+function can_take(): boolean;
+begin
+  return exists w: way_t do free_way(w) | victim_ok(w) endexists;
+end;
+
+function fill_space(): boolean;
+begin
+  return fill_count < FILLS;
+end;
+
+-- a miss takes a way at lookup only with a free fill slot and, when it
+-- evicts, a free victim buffer
+function miss_can_take(): boolean;
+begin
+  return can_take() & fill_space() & (!need_evict() | !victim.valid);
+end;
+
+function init_evicts(i: slot_t): boolean;
+var h: handle_t;
+begin
+  h := steps[i].handle;
+  return steps[i].op = INIT & !resident(h) & !in_transit(h) & !has_queued(h)
+         & need_evict() & can_take();
+end;
+
+function miss_evicts(i: slot_t): boolean;
+var h: handle_t;
+begin
+  h := steps[i].handle;
+  return (steps[i].op = PROCEED | steps[i].op = COMMIT) & !resident(h) & !has_queued(h)
+         & miss_can_take() & need_evict();
+end;
+
+function miss_takes(i: slot_t): boolean;
+var h: handle_t;
+begin
+  h := steps[i].handle;
+  return (steps[i].op = PROCEED | steps[i].op = COMMIT) & !resident(h) & !has_queued(h)
+         & miss_can_take();
+end;
+
+-- retries go only while a fill slot and the victim buffer are free
+function retry_waits(i: slot_t): boolean;
+begin
+  return queue_head(i) & !steps[i].alloc & fill_space() & !victim.valid & can_take();
 end;
 
 function fresh(): context_t;
@@ -128,9 +219,10 @@ end;
 
 -- way and ghost bookkeeping
 
-procedure free_way(w: way_t);
+procedure free_tag(w: way_t);
 begin
   ways[w].valid := false;
+  ways[w].filling := false;
   undefine ways[w].tag;
   undefine ways[w].data;
   undefine ways[w].pinned;
@@ -164,11 +256,40 @@ procedure install(w: way_t; h: handle_t; data: context_t; hold: boolean);
 begin
   undefine memory[h];
   ways[w].valid := true;
+  ways[w].filling := false;
   ways[w].tag := h;
   ways[w].data := data;
   ways[w].pinned := false;
   ways[w].abort_pending := false;
   ways[w].hold := hold;
+end;
+
+-- the way waits for the fill, which joins the end of the fill list
+procedure start_fill(w: way_t; h: handle_t);
+begin
+  ways[w].valid := false;
+  ways[w].filling := true;
+  ways[w].tag := h;
+  undefine ways[w].data;
+  undefine ways[w].pinned;
+  undefine ways[w].abort_pending;
+  undefine ways[w].hold;
+  fills[fill_count].handle := h;
+  fills[fill_count].way := w;
+  fills[fill_count].issued := false;
+  fill_count := fill_count + 1;
+end;
+
+procedure take_free_way(h: handle_t);
+var taken: boolean;
+begin
+  taken := false;
+  for w: way_t do
+    if !taken & free_way(w) then
+      start_fill(w, h);
+      taken := true;
+    end;
+  end;
 end;
 
 -- a step leaves the list with its status
@@ -205,6 +326,16 @@ begin
       end;
     end;
   end;
+end;
+
+-- a proceed or commit that misses, or finds earlier steps of its handle queued
+procedure enqueue(i: slot_t);
+var h: handle_t;
+begin
+  h := steps[i].handle;
+  steps[i].ready := resident(h);
+  steps[i].alloc := has_queued(h);
+  steps[i].queued := true;
 end;
 
 -- a step whose context is resident with nothing queued before it
@@ -252,7 +383,7 @@ begin
     if ways[w].pinned then
       ways[w].abort_pending := true;
     else
-      free_way(w);
+      free_tag(w);
     end;
     answer(i, OK);
   end;
@@ -261,7 +392,7 @@ end;
 startstate "reset"
 begin
   for w: way_t do
-    free_way(w);
+    free_tag(w);
     unit[w].owned := false;
     undefine unit[w].handle;
   end;
@@ -273,9 +404,12 @@ begin
   undefine victim.handle;
   undefine victim.data;
   undefine victim.beats;
-  fill.state := F_IDLE;
-  undefine fill.handle;
-  undefine fill.data;
+  for k: fill_index_t do
+    undefine fills[k];
+    undefine reads[k];
+  end;
+  fill_count := 0;
+  read_count := 0;
   link.valid := false;
   undefine link.handle;
   undefine link.way;
@@ -299,6 +433,8 @@ begin
   steps[depth].handle := h;
   undefine steps[depth].hit;
   steps[depth].queued := false;
+  undefine steps[depth].ready;
+  undefine steps[depth].alloc;
   depth := depth + 1;
 end;
 
@@ -335,11 +471,16 @@ ruleset h: handle_t; d: bit_t do
   end;
 end;
 
--- lookup of the oldest new step, where a rule that changes nothing is a stall
+-- lookup of the oldest new step. An init that must evict while the victim
+-- buffer is taken waits, and is not busy. Other sets may hold every spare
+-- fill slot and victim buffer, so a miss that could take a way may also
+-- wait for a retry (crowded).
 
-ruleset i: slot_t do
+ruleset i: slot_t; crowded: boolean do
   rule "lookup"
-    i < depth & !steps[i].queued & !(exists j: slot_t do j < i & !steps[j].queued endexists)
+    oldest_new(i)
+    & (crowded -> miss_takes(i))
+    & (!crowded -> (!init_evicts(i) & !miss_evicts(i)))
   ==>
   var h: handle_t;
   var taken: boolean;
@@ -352,7 +493,17 @@ ruleset i: slot_t do
         end;
       end;
     elsif steps[i].op = PROCEED | steps[i].op = COMMIT then
-      steps[i].queued := true;
+      -- a miss that finds no way, fill slot or victim buffer waits for a retry
+      if !crowded & miss_takes(i) then
+        take_free_way(h);
+        enqueue(i);
+        steps[i].alloc := true;
+      else
+        enqueue(i);
+        if VARIANT = 6 then
+          steps[i].alloc := true;
+        end;
+      end;
     elsif steps[i].op = ABORT then
       if resident(h) | in_transit(h) | has_queued(h) then
         answer(i, BUSY);
@@ -361,32 +512,62 @@ ruleset i: slot_t do
       end;
     elsif in_transit(h) | has_queued(h) then
       answer(i, BUSY);
+    elsif !can_take() then
+      answer(i, BUSY);
     else
       taken := false;
       for w: way_t do
-        if !taken & !ways[w].valid then
+        if !taken & free_way(w) then
           install(w, h, fresh(), false);
           taken := true;
         end;
       end;
-      if !taken & (exists w: way_t do victim_ok(w) endexists) then
-        -- the init waits for a free victim buffer and is not busy
-        if !victim.valid then
-          for w: way_t do
-            if !taken & victim_ok(w) then
-              evict(w);
-              install(w, h, fresh(), false);
-              taken := true;
-            end;
-          end;
-        end;
-      elsif !taken then
-        answer(i, BUSY);
-      end;
-      if taken then
-        answer(i, OK);
-      end;
+      answer(i, OK);
     end;
+  end;
+end;
+
+ruleset i: slot_t; w: way_t do
+  rule "lookup evicts"
+    oldest_new(i) & (init_evicts(i) | miss_evicts(i)) & victim_ok(w) & !victim.valid
+  ==>
+  var h: handle_t;
+  begin
+    h := steps[i].handle;
+    evict(w);
+    if steps[i].op = INIT then
+      install(w, h, fresh(), false);
+      answer(i, OK);
+    else
+      start_fill(w, h);
+      enqueue(i);
+      steps[i].alloc := true;
+    end;
+  end;
+end;
+
+-- retry of the oldest queued step of a handle without a way
+
+ruleset i: slot_t do
+  rule "retry takes a free way"
+    VARIANT != 6 & retry_waits(i) & !need_evict()
+  ==>
+  begin
+    assert !resident(steps[i].handle) "retried miss finds its context resident";
+    take_free_way(steps[i].handle);
+    steps[i].alloc := true;
+  end;
+end;
+
+ruleset i: slot_t; w: way_t do
+  rule "retry evicts"
+    VARIANT != 6 & retry_waits(i) & need_evict() & victim_ok(w)
+  ==>
+  begin
+    assert !resident(steps[i].handle) "retried miss finds its context resident";
+    evict(w);
+    start_fill(w, steps[i].handle);
+    steps[i].alloc := true;
   end;
 end;
 
@@ -394,12 +575,13 @@ end;
 
 ruleset i: slot_t do
   rule "replay"
-    i < depth & steps[i].queued & resident(steps[i].handle)
+    i < depth & steps[i].queued & steps[i].ready
     & (VARIANT = 3 | !older_step(i, steps[i].handle))
   ==>
   var h: handle_t;
   begin
     h := steps[i].handle;
+    assert resident(h) "replayed step finds its context absent";
     for w: way_t do
       if ways[w].valid & ways[w].tag = h then
         run_resident(i, w);
@@ -409,45 +591,59 @@ ruleset i: slot_t do
   end;
 end;
 
--- fill engine
+-- fill list: reads leave in list order, each after the eviction of its handle
 
-ruleset h: handle_t do
-  rule "fill starts"
-    fill.state = F_IDLE & has_queued(h) & !resident(h)
-  ==>
-  begin
-    fill.state := F_READ;
-    fill.handle := h;
-  end;
-end;
-
-rule "memory takes the fill read"
-  fill.state = F_READ & (VARIANT = 2 | !(victim.valid & victim.handle = fill.handle))
-==>
-begin
-  assert !isundefined(memory[fill.handle].sp) "fill read overtakes the eviction's writes";
-  fill.data := memory[fill.handle];
-  fill.state := F_DATA;
-end;
-
-ruleset w: way_t do
-  rule "fill writes a way"
-    fill.state = F_DATA
-    & (!ways[w].valid
-       | (victim_ok(w) & !victim.valid & !(exists v: way_t do !ways[v].valid endexists)))
+ruleset k: fill_index_t do
+  rule "memory takes a fill read"
+    k < fill_count & !fills[k].issued
+    & !(exists j: fill_index_t do j < k & !fills[j].issued endexists)
+    & (VARIANT = 2 | !(victim.valid & victim.handle = fills[k].handle))
   ==>
   var h: handle_t;
   begin
-    h := fill.handle;
-    assert fill.data = expect[h] "fill returns a context other than the last one written";
-    if ways[w].valid then
-      evict(w);
-    end;
-    install(w, h, fill.data, VARIANT != 1);
-    fill.state := F_IDLE;
-    undefine fill.handle;
-    undefine fill.data;
+    h := fills[k].handle;
+    assert !isundefined(memory[h].sp) "fill read overtakes the eviction's writes";
+    fills[k].issued := true;
+    reads[read_count].handle := h;
+    reads[read_count].data := memory[h];
+    read_count := read_count + 1;
   end;
+end;
+
+-- memory answers in request order and the list retires its oldest fill
+rule "fill is written"
+  read_count > 0
+==>
+var k: fill_index_t;
+var h: handle_t;
+var w: way_t;
+begin
+  k := 0;
+  if VARIANT = 5 then
+    k := fill_count - 1;
+  end;
+  h := fills[k].handle;
+  w := fills[k].way;
+  assert reads[0].handle = h "fill data written into the way of another handle";
+  assert reads[0].data = expect[h] "fill returns a context other than the last one written";
+  install(w, h, reads[0].data, VARIANT != 1);
+  for i: slot_t do
+    if i < depth & steps[i].queued & steps[i].handle = h then
+      steps[i].ready := true;
+    end;
+  end;
+  for j: fill_index_t do
+    if j >= k & j + 1 < fill_count then
+      fills[j] := fills[j + 1];
+    end;
+    if j + 1 < read_count then
+      reads[j] := reads[j + 1];
+    end;
+  end;
+  undefine fills[fill_count - 1];
+  undefine reads[read_count - 1];
+  fill_count := fill_count - 1;
+  read_count := read_count - 1;
 end;
 
 -- memory takes the two write requests of an eviction in order
@@ -518,7 +714,7 @@ begin
   end;
   ways[w].pinned := update.more;
   if !update.more & ways[w].abort_pending then
-    free_way(w);
+    free_tag(w);
   end;
   update.valid := false;
   undefine update.handle;
@@ -531,7 +727,8 @@ end;
 
 invariant "a handle is in at most one way"
   forall v: way_t do forall w: way_t do
-    (v != w & ways[v].valid & ways[w].valid) -> ways[v].tag != ways[w].tag
+    (v != w & (ways[v].valid | ways[v].filling) & (ways[w].valid | ways[w].filling))
+    -> ways[v].tag != ways[w].tag
   endforall endforall;
 
 invariant "a resident handle is not in transit"
@@ -547,6 +744,37 @@ invariant "a resident live context is the last one written"
     (ways[w].valid & live[ways[w].tag]) -> ways[w].data = expect[ways[w].tag]
   endforall;
 
+-- ways, fill slots and queued misses
+
+invariant "each fill waits in a way of its own"
+  forall k: fill_index_t do
+    k < fill_count
+    -> (ways[fills[k].way].filling & ways[fills[k].way].tag = fills[k].handle)
+  endforall;
+
+invariant "a filling way holds exactly one fill slot"
+  forall w: way_t do
+    ways[w].filling
+    -> (exists k: fill_index_t do
+          k < fill_count & fills[k].way = w
+          & !(exists j: fill_index_t do j != k & j < fill_count & fills[j].way = w endexists)
+        endexists)
+  endforall;
+
+invariant "a filling handle has queued steps"
+  forall h: handle_t do filling(h) -> has_queued(h) endforall;
+
+invariant "a queued step is ready exactly when its context is resident"
+  forall i: slot_t do
+    (i < depth & steps[i].queued) -> (steps[i].ready = resident(steps[i].handle))
+  endforall;
+
+invariant "a queued miss without a way waits for a retry"
+  forall i: slot_t do
+    queue_head(i)
+    -> (steps[i].alloc = (resident(steps[i].handle) | filling(steps[i].handle)))
+  endforall;
+
 -- progress
 
 liveness "every accepted step is answered"
@@ -557,14 +785,37 @@ liveness "every accepted step is answered"
 cover "a context is in the victim buffer"
   victim.valid;
 
-cover "a fill holds its data"
-  fill.state = F_DATA;
+cover "a fill read waits for the eviction of its handle"
+  exists k: fill_index_t do
+    k < fill_count & !fills[k].issued
+    & victim.valid & victim.handle = fills[k].handle
+  endexists;
+
+cover "two fills are listed"
+  fill_count = 2;
+
+cover "a fill read waits behind an earlier fill"
+  fill_count = 2 & !fills[1].issued;
 
 cover "a filled way waits for its replays"
   exists w: way_t do ways[w].valid & ways[w].hold endexists;
 
 cover "two steps of one handle are queued"
   depth = 2 & steps[0].queued & steps[1].queued & steps[0].handle = steps[1].handle;
+
+cover "a miss waits without a way"
+  exists i: slot_t do queue_head(i) & !steps[i].alloc endexists;
+
+cover "a miss waits for a way"
+  exists i: slot_t do queue_head(i) & !steps[i].alloc & !can_take() endexists;
+
+cover "a miss waits while other sets hold the fill slots"
+  exists i: slot_t do queue_head(i) & !steps[i].alloc & miss_can_take() endexists;
+
+cover "a miss waits for the victim buffer"
+  exists i: slot_t do
+    queue_head(i) & !steps[i].alloc & can_take() & fill_space() & need_evict() & victim.valid
+  endexists;
 
 cover "a pinned context is aborted"
   exists w: way_t do ways[w].valid & ways[w].abort_pending endexists;

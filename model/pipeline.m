@@ -4,9 +4,11 @@ const
   WAYS: 2;
   HANDLES: 3;
   SLOTS: 2;
+  FILLS: 2;
   -- 0 as specified, 1 commit write in slot t+1, 2 write data selected by
-  -- which requesters are present alone, 3 victim read of a fill granted with
-  -- slot t+1 already reserved
+  -- which requesters are present alone, 3 evicting init granted with slot
+  -- t+1 already reserved, 4 a miss may take a way that is filling, 5 a miss
+  -- evicts while the victim buffer is taken
   VARIANT: 0;
 
 type
@@ -15,6 +17,8 @@ type
   bit_t: 0..1;
   slot_t: 0..SLOTS-1;
   depth_t: 0..SLOTS;
+  fill_index_t: 0..FILLS-1;
+  fill_count_t: 0..FILLS;
   ahead_t: 0..2;
   skid_t: 0..1;
   skid_count_t: 0..2;
@@ -22,8 +26,8 @@ type
   op_t: enum { INIT, PROCEED, COMMIT, ABORT };
   status_t: enum { OK, SENT, DONE, BUSY };
   use_t: enum { R_SEND, R_DONE, R_COMMIT, R_VICTIM };
-  reserve_t: enum { V_NONE, V_COMMIT, V_INIT, V_FILL };
-  fill_t: enum { F_IDLE, F_ASK, F_WAIT, F_DATA };
+  reserve_t: enum { V_NONE, V_COMMIT, V_INIT };
+  fill_t: enum { F_ASK, F_WAIT, F_DATA };
   source_t: enum { G_NONE, G_RESERVED, G_UPDATE, G_FILL, G_STEP };
 
   -- stack row contents: hit 1 stands for +infinity, sp 1 for nodes left
@@ -32,8 +36,10 @@ type
     sp: bit_t;
   end;
 
+  -- a filling way is taken for its handle but not yet valid
   tag_rec: record
     valid: boolean;
+    filling: boolean;
     tag: handle_t;
     sp: bit_t;
     pinned: boolean;
@@ -42,11 +48,17 @@ type
     rmw: rmw_t;
   end;
 
+  -- a queued step is ready once its context is resident, the oldest queued
+  -- step of a handle records whether the handle has a way, and an issued
+  -- step sits in the replay register
   step_rec: record
     op: op_t;
     handle: handle_t;
     hit: bit_t;
     queued: boolean;
+    ready: boolean;
+    alloc: boolean;
+    issued: boolean;
   end;
 
   -- S2 request and write-data registers
@@ -86,9 +98,12 @@ type
     beats: bit_t;
   end;
 
+  -- fill list entry, read in list order. Only the oldest has its data in
+  -- the fill buffer.
   fill_rec: record
     state: fill_t;
     handle: handle_t;
+    way: way_t;
     data: context_t;
   end;
 
@@ -137,7 +152,8 @@ var
   output: read_rec;
   priority: boolean;
   victim: victim_rec;
-  fill: fill_rec;
+  fills: array [fill_index_t] of fill_rec;
+  fill_count: fill_count_t;
   memory: array [handle_t] of context_t;
   link: link_rec;
   skid: array [skid_t] of update_rec;
@@ -153,9 +169,14 @@ begin
   return exists w: way_t do tags[w].valid & tags[w].tag = h endexists;
 end;
 
+function filling(h: handle_t): boolean;
+begin
+  return exists w: way_t do tags[w].filling & tags[w].tag = h endexists;
+end;
+
 function in_transit(h: handle_t): boolean;
 begin
-  return (victim.valid & victim.handle = h) | (fill.state != F_IDLE & fill.handle = h);
+  return (victim.valid & victim.handle = h) | filling(h);
 end;
 
 function has_queued(h: handle_t): boolean;
@@ -166,6 +187,11 @@ end;
 function older_step(i: slot_t; h: handle_t): boolean;
 begin
   return exists j: slot_t do j < i & steps[j].handle = h endexists;
+end;
+
+function queue_head(i: slot_t): boolean;
+begin
+  return i < depth & steps[i].queued & !older_step(i, steps[i].handle);
 end;
 
 function abort_waiting(h: handle_t): boolean;
@@ -183,9 +209,14 @@ begin
   return tags[w].valid & !tags[w].pinned & !tags[w].hold & tags[w].rmw = 0;
 end;
 
+function free_way(w: way_t): boolean;
+begin
+  return !tags[w].valid & (VARIANT = 4 | !tags[w].filling);
+end;
+
 function any_free(): boolean;
 begin
-  return exists w: way_t do !tags[w].valid endexists;
+  return exists w: way_t do free_way(w) endexists;
 end;
 
 function any_victim(): boolean;
@@ -193,16 +224,40 @@ begin
   return exists w: way_t do victim_ok(w) endexists;
 end;
 
--- a victim read needs a free victim buffer and a free slot t+1 for the write
-function fill_ready(reserved_next: boolean): boolean;
+function fill_space(): boolean;
 begin
-  return fill.state = F_DATA
-         & (any_free() | (any_victim() & !victim.valid & (VARIANT = 3 | !reserved_next)));
+  return fill_count < FILLS;
 end;
 
-function replayable(i: slot_t): boolean;
+-- a miss takes a way at S1 only with a free fill slot and, when it evicts,
+-- a free victim buffer
+function miss_can_take(): boolean;
 begin
-  return i < depth & steps[i].queued & resident(steps[i].handle) & !older_step(i, steps[i].handle);
+  return (any_free() | any_victim()) & fill_space()
+         & (any_free() | VARIANT = 5 | !victim.valid);
+end;
+
+function fill_ready(): boolean;
+begin
+  return fill_count > 0 & fills[0].state = F_DATA;
+end;
+
+-- the replay register loads ready heads, and heads without a way while a
+-- fill slot and the victim buffer are free
+function ready_head(i: slot_t): boolean;
+begin
+  return queue_head(i) & !steps[i].issued & steps[i].ready;
+end;
+
+function retry_head(i: slot_t): boolean;
+begin
+  return i < depth & steps[i].queued & !steps[i].issued & !steps[i].alloc
+         & fill_space() & !victim.valid & queue_head(i);
+end;
+
+function any_retry(): boolean;
+begin
+  return exists i: slot_t do retry_head(i) endexists;
 end;
 
 function fresh(): context_t;
@@ -254,6 +309,7 @@ end;
 procedure free_tag(w: way_t);
 begin
   tags[w].valid := false;
+  tags[w].filling := false;
   undefine tags[w].tag;
   undefine tags[w].sp;
   undefine tags[w].pinned;
@@ -267,6 +323,7 @@ procedure set_tag(w: way_t; h: handle_t; sp: bit_t; hold: boolean);
 begin
   undefine memory[h];
   tags[w].valid := true;
+  tags[w].filling := false;
   tags[w].tag := h;
   tags[w].sp := sp;
   tags[w].pinned := false;
@@ -346,28 +403,96 @@ begin
   request_read(w, R_VICTIM, tags[w].tag, expect[tags[w].tag]);
 end;
 
+-- the way waits for the fill, which joins the end of the fill list
+procedure take_way(h: handle_t);
+var taken: boolean;
+begin
+  taken := false;
+  for v: way_t do
+    if !taken & free_way(v) then
+      fills[fill_count].way := v;
+      taken := true;
+    end;
+  end;
+  for v: way_t do
+    if !taken & victim_ok(v) then
+      start_eviction(v);
+      fills[fill_count].way := v;
+      taken := true;
+    end;
+  end;
+  tags[fills[fill_count].way].valid := false;
+  tags[fills[fill_count].way].filling := true;
+  tags[fills[fill_count].way].tag := h;
+  undefine tags[fills[fill_count].way].sp;
+  undefine tags[fills[fill_count].way].pinned;
+  undefine tags[fills[fill_count].way].abort_pending;
+  undefine tags[fills[fill_count].way].hold;
+  fills[fill_count].state := F_ASK;
+  fills[fill_count].handle := h;
+  undefine fills[fill_count].data;
+  fill_count := fill_count + 1;
+end;
+
 -- one step in S1, which stays for the next cycle when it does nothing here
+-- (took stays false)
 
 procedure run_step(i: slot_t; reserved_next: boolean; link_busy: boolean;
-                   var next_reserve: reserve_list);
+                   var next_reserve: reserve_list; var took: boolean);
 var h: handle_t;
 var w: way_t;
 var replay: boolean;
+var queued_before: boolean;
 var taken: boolean;
 begin
   h := steps[i].handle;
-  replay := steps[i].queued;
+  replay := steps[i].issued;
+  took := false;
 
-  if held(h) then
+  -- retry of a head without a way
+  if replay & !steps[i].alloc then
+    assert !resident(h) "retried miss finds its context resident";
+    took := true;
+    steps[i].issued := false;
+    if miss_can_take() then
+      take_way(h);
+      steps[i].alloc := true;
+    end;
     return;
   end;
 
-  if resident(h) & (replay | !has_queued(h)) then
+  -- a new proceed or commit behind queued steps of its handle, or a miss
+  queued_before := has_queued(h);
+  if !replay & (steps[i].op = PROCEED | steps[i].op = COMMIT) & (queued_before | !resident(h)) then
+    took := true;
+    steps[i].queued := true;
+    steps[i].issued := false;
+    steps[i].ready := resident(h);
+    steps[i].alloc := queued_before;
+    if !queued_before & miss_can_take() then
+      take_way(h);
+      steps[i].alloc := true;
+    end;
+    return;
+  end;
+
+  if !replay & (queued_before | (victim.valid & victim.handle = h)) then
+    took := true;
+    answer(i, BUSY);
+    return;
+  end;
+
+  assert !replay | resident(h) "replayed step finds its context absent";
+  if resident(h) then
+    if held(h) then
+      return;
+    end;
     for v: way_t do
       if tags[v].valid & tags[v].tag = h then
         w := v;
       end;
     end;
+    took := true;
     switch steps[i].op
     case INIT:
       if tags[w].pinned then
@@ -392,12 +517,15 @@ begin
         request_read(w, R_SEND, h, expect[h]);
         tags[w].pinned := true;
         answer(i, SENT);
+      else
+        took := false;
       end;
     case COMMIT:
       if tags[w].pinned then
         answer(i, BUSY);
       elsif VARIANT = 1 & reserved_next then
         -- t+1 is taken by another reservation
+        took := false;
       else
         request_read(w, R_COMMIT, h, expect[h]);
         if VARIANT = 1 then
@@ -422,27 +550,23 @@ begin
       end;
       answer(i, OK);
     end;
-    if replay then
+    if replay & took then
       release_hold(h);
     end;
 
-  elsif steps[i].op = PROCEED | steps[i].op = COMMIT then
-    steps[i].queued := true;
-
   elsif steps[i].op = ABORT then
-    if resident(h) | in_transit(h) | has_queued(h) then
-      answer(i, BUSY);
-    else
-      answer(i, OK);
-    end;
+    took := true;
+    answer(i, OK);
 
-  elsif in_transit(h) | has_queued(h) then
+  elsif !(any_free() | any_victim()) then
+    took := true;
     answer(i, BUSY);
 
   elsif any_free() then
+    took := true;
     taken := false;
     for v: way_t do
-      if !taken & !tags[v].valid then
+      if !taken & free_way(v) then
         set_tag(v, h, 1, false);
         request_write(v, fresh());
         taken := true;
@@ -450,24 +574,20 @@ begin
     end;
     answer(i, OK);
 
-  elsif any_victim() then
+  elsif !victim.valid & (VARIANT = 3 | !reserved_next) then
     -- an evicting init needs a free victim buffer and a free slot t+1
-    if !victim.valid & !reserved_next then
-      taken := false;
-      for v: way_t do
-        if !taken & victim_ok(v) then
-          start_eviction(v);
-          set_tag(v, h, 1, false);
-          next_reserve[0].kind := V_INIT;
-          next_reserve[0].way := v;
-          taken := true;
-        end;
+    took := true;
+    taken := false;
+    for v: way_t do
+      if !taken & victim_ok(v) then
+        start_eviction(v);
+        set_tag(v, h, 1, false);
+        next_reserve[0].kind := V_INIT;
+        next_reserve[0].way := v;
+        taken := true;
       end;
-      answer(i, OK);
     end;
-
-  else
-    answer(i, BUSY);
+    answer(i, OK);
   end;
 end;
 
@@ -488,7 +608,8 @@ end;
 
 -- one clock cycle
 
-procedure clock(step: step_in; offer: update_in; context_ready: boolean; aging: boolean);
+procedure clock(step: step_in; offer: update_in; context_ready: boolean; aging: boolean;
+                retry_hold: boolean);
 var next_reserve: reserve_list;
 var current: bank_rec;
 var next_macro: read_rec;
@@ -504,13 +625,17 @@ var data: context_t;
 var merged: context_t;
 var w: way_t;
 var h: handle_t;
-var taken: boolean;
+var replay_start: boolean;
+var took: boolean;
+var load: boolean;
+var load_handle: handle_t;
+var loaded: boolean;
 begin
   current := bank;
   link_busy := link.valid;
   link_ready := link.ready;
   skid_start := skid_count;
-  response_due := fill.state = F_WAIT;
+  response_due := fill_count > 0 & fills[0].state = F_WAIT;
   reserved_next := reserve[1].kind != V_NONE;
 
   for k: ahead_t do
@@ -538,14 +663,26 @@ begin
     end;
   end;
 
-  -- S1: grant in the order reserved slot, update, fill, step, with the
-  -- step ahead of the update when the priority flop is set
+  -- the replay register loads the oldest ready head, or a head to retry
+  load := false;
+  undefine load_handle;
+  for i: slot_t do
+    if !load & (ready_head(i) | (!retry_hold & retry_head(i))) then
+      load := true;
+      load_handle := steps[i].handle;
+    end;
+  end;
+
+  -- S1 takes the replay register ahead of the oldest new step, and grants
+  -- in the order reserved slot, update, fill, step, with the step ahead of
+  -- the update when the priority flop is set
   step_slot := SLOTS;
   for i: slot_t do
-    if step_slot = SLOTS & replayable(i) then
+    if step_slot = SLOTS & i < depth & steps[i].issued then
       step_slot := i;
     end;
   end;
+  replay_start := step_slot < SLOTS;
   for i: slot_t do
     if step_slot = SLOTS & i < depth & !steps[i].queued then
       step_slot := i;
@@ -559,7 +696,7 @@ begin
     source := G_STEP;
   elsif skid_start > 0 then
     source := G_UPDATE;
-  elsif fill_ready(reserved_next) then
+  elsif fill_ready() then
     source := G_FILL;
   elsif step_slot < SLOTS then
     source := G_STEP;
@@ -569,7 +706,7 @@ begin
   if VARIANT = 2 then
     if skid_start > 0 then
       selected := G_UPDATE;
-    elsif fill_ready(reserved_next) then
+    elsif fill_ready() then
       selected := G_FILL;
     elsif step_slot < SLOTS then
       selected := G_STEP;
@@ -587,13 +724,11 @@ begin
       data := merged;
     case V_INIT:
       data := fresh();
-    case V_FILL:
-      data := fill.data;
     end;
   case G_UPDATE:
     data := update_data();
   case G_FILL:
-    data := fill.data;
+    data := fills[0].data;
   case G_STEP:
     data := step_data();
   else
@@ -604,11 +739,6 @@ begin
   switch source
   case G_RESERVED:
     request_write(reserve[0].way, data);
-    if reserve[0].kind = V_FILL then
-      fill.state := F_IDLE;
-      undefine fill.handle;
-      undefine fill.data;
-    end;
 
   case G_UPDATE:
     w := skid[0].way;
@@ -633,41 +763,44 @@ begin
     undefine skid[1];
     skid_count := skid_count - 1;
 
+  -- the fill list retires its oldest fill into the way taken for it
   case G_FILL:
-    h := fill.handle;
-    assert fill.data = expect[h] "fill returns a context other than the last one written";
-    if any_free() then
-      taken := false;
-      for v: way_t do
-        if !taken & !tags[v].valid then
-          set_tag(v, h, fill.data.sp, true);
-          request_write(v, data);
-          taken := true;
-        end;
-      end;
-      fill.state := F_IDLE;
-      undefine fill.handle;
-      undefine fill.data;
-    elsif any_victim() & !victim.valid & (VARIANT = 3 | !reserved_next) then
-      taken := false;
-      for v: way_t do
-        if !taken & victim_ok(v) then
-          start_eviction(v);
-          set_tag(v, h, fill.data.sp, true);
-          next_reserve[0].kind := V_FILL;
-          next_reserve[0].way := v;
-          taken := true;
-        end;
+    h := fills[0].handle;
+    w := fills[0].way;
+    assert fills[0].data = expect[h] "fill returns a context other than the last one written";
+    set_tag(w, h, fills[0].data.sp, true);
+    request_write(w, data);
+    for i: slot_t do
+      if i < depth & steps[i].queued & steps[i].handle = h then
+        steps[i].ready := true;
       end;
     end;
+    for k: fill_index_t do
+      if k + 1 < fill_count then
+        fills[k] := fills[k + 1];
+      end;
+    end;
+    undefine fills[fill_count - 1];
+    fill_count := fill_count - 1;
 
   case G_STEP:
-    run_step(step_slot, reserved_next, link_busy, next_reserve);
+    run_step(step_slot, reserved_next, link_busy, next_reserve, took);
     if bank.write then
       bank.data := data;
     end;
 
   else
+  end;
+
+  -- the register loads when it is empty or S1 takes its step
+  if load & (!replay_start | (source = G_STEP & took)) then
+    loaded := false;
+    for i: slot_t do
+      if !loaded & i < depth & steps[i].queued & steps[i].handle = load_handle then
+        steps[i].issued := true;
+        loaded := true;
+      end;
+    end;
   end;
 
   -- macro: the S2 registers drive the pins, the read data is registered
@@ -719,9 +852,10 @@ begin
   end;
 
   -- memory port, always ready here: victim writes go ahead of the fill
-  -- read, and the read data is back in the next cycle
+  -- reads, which leave in list order, and the read data is back in the
+  -- next cycle while the fill buffer is free
   if response_due then
-    fill.state := F_DATA;
+    fills[0].state := F_DATA;
   end;
   if victim.valid & victim.ready then
     if victim.beats = 0 then
@@ -734,18 +868,17 @@ begin
       undefine victim.data;
       undefine victim.beats;
     end;
-  elsif fill.state = F_ASK & !(victim.valid & victim.handle = fill.handle) then
-    assert !isundefined(memory[fill.handle].sp) "fill read overtakes the eviction's writes";
-    fill.data := memory[fill.handle];
-    fill.state := F_WAIT;
-  end;
-
-  -- fill engine takes the oldest queued handle that is not resident
-  if fill.state = F_IDLE then
-    for i: slot_t do
-      if fill.state = F_IDLE & i < depth & steps[i].queued & !resident(steps[i].handle) then
-        fill.state := F_ASK;
-        fill.handle := steps[i].handle;
+  else
+    loaded := false;
+    for k: fill_index_t do
+      if !loaded & k < fill_count & fills[k].state = F_ASK then
+        loaded := true;
+        h := fills[k].handle;
+        if !(victim.valid & victim.handle = h) then
+          assert !isundefined(memory[h].sp) "fill read overtakes the eviction's writes";
+          fills[k].data := memory[h];
+          fills[k].state := F_WAIT;
+        end;
       end;
     end;
   end;
@@ -760,12 +893,16 @@ begin
       undefine steps[depth].hit;
     end;
     steps[depth].queued := false;
+    undefine steps[depth].ready;
+    undefine steps[depth].alloc;
+    steps[depth].issued := false;
     depth := depth + 1;
   end;
 
-  -- a freed row is always written again before it is read
+  -- a freed row is always written again before it is read, and a victim
+  -- row is read in the next cycle
   for v: way_t do
-    if !tags[v].valid & !(bank.write & bank.way = v) then
+    if !tags[v].valid & !(bank.write & bank.way = v) & !(bank.read & bank.way = v) then
       undefine rows[v];
     end;
   end;
@@ -796,9 +933,10 @@ begin
   undefine victim.handle;
   undefine victim.data;
   undefine victim.beats;
-  fill.state := F_IDLE;
-  undefine fill.handle;
-  undefine fill.data;
+  for k: fill_index_t do
+    undefine fills[k];
+  end;
+  fill_count := 0;
   link.valid := false;
   link.ready := false;
   undefine link.handle;
@@ -821,6 +959,12 @@ function inputs_ok(context_ready: boolean; aging: boolean): boolean;
 begin
   return (context_ready -> (link.valid & link.ready))
          & (aging -> (skid_count > 0 & depth > 0));
+end;
+
+-- a retry may be held back (the RTL's back-off) only when one is due
+function hold_ok(retry_hold: boolean): boolean;
+begin
+  return !retry_hold | any_retry();
 end;
 
 -- the shader sends proceeds, commits and aborts only to live handles
@@ -885,38 +1029,38 @@ begin
   return unit[w].owned & skid_count < 2;
 end;
 
-ruleset cr: boolean; ag: boolean do
+ruleset cr: boolean; ag: boolean; rh: boolean do
   rule "cycle"
-    inputs_ok(cr, ag)
+    inputs_ok(cr, ag) & hold_ok(rh)
   ==>
   begin
-    clock(no_step(), no_update(), cr, ag);
+    clock(no_step(), no_update(), cr, ag, rh);
   end;
 
   ruleset h: handle_t; kind: 0..3 do
     rule "cycle with a step"
-      inputs_ok(cr, ag) & step_ok(h, kind)
+      inputs_ok(cr, ag) & step_ok(h, kind) & hold_ok(rh)
     ==>
     begin
-      clock(make_step(h, kind), no_update(), cr, ag);
+      clock(make_step(h, kind), no_update(), cr, ag, rh);
     end;
   end;
 
   ruleset w: way_t; sp: bit_t do
     rule "cycle with an update"
-      inputs_ok(cr, ag) & update_ok(w)
+      inputs_ok(cr, ag) & update_ok(w) & hold_ok(rh)
     ==>
     begin
-      clock(no_step(), make_update(w, sp), cr, ag);
+      clock(no_step(), make_update(w, sp), cr, ag, rh);
     end;
   end;
 
   ruleset h: handle_t; kind: 0..3; w: way_t; sp: bit_t do
     rule "cycle with a step and an update"
-      inputs_ok(cr, ag) & step_ok(h, kind) & update_ok(w)
+      inputs_ok(cr, ag) & step_ok(h, kind) & update_ok(w) & hold_ok(rh)
     ==>
     begin
-      clock(make_step(h, kind), make_update(w, sp), cr, ag);
+      clock(make_step(h, kind), make_update(w, sp), cr, ag, rh);
     end;
   end;
 end;
@@ -925,7 +1069,8 @@ end;
 
 invariant "a handle is in at most one way"
   forall v: way_t do forall w: way_t do
-    (v != w & tags[v].valid & tags[w].valid) -> tags[v].tag != tags[w].tag
+    (v != w & (tags[v].valid | tags[v].filling) & (tags[w].valid | tags[w].filling))
+    -> tags[v].tag != tags[w].tag
   endforall endforall;
 
 invariant "a resident handle is not in the victim buffer"
@@ -941,6 +1086,41 @@ invariant "SP beside the tag is the last one written"
     (tags[w].valid & live[tags[w].tag]) -> tags[w].sp = expect[tags[w].tag].sp
   endforall;
 
+-- ways, fill slots, queued misses and the replay register
+
+invariant "each fill waits in a way of its own"
+  forall k: fill_index_t do
+    k < fill_count -> (tags[fills[k].way].filling & tags[fills[k].way].tag = fills[k].handle)
+  endforall;
+
+invariant "a filling way holds exactly one fill slot"
+  forall w: way_t do
+    tags[w].filling
+    -> (exists k: fill_index_t do
+          k < fill_count & fills[k].way = w
+          & !(exists j: fill_index_t do j != k & j < fill_count & fills[j].way = w endexists)
+        endexists)
+  endforall;
+
+invariant "a filling handle has queued steps"
+  forall h: handle_t do filling(h) -> has_queued(h) endforall;
+
+invariant "a queued step is ready exactly when its context is resident"
+  forall i: slot_t do
+    (i < depth & steps[i].queued) -> (steps[i].ready = resident(steps[i].handle))
+  endforall;
+
+invariant "a queued miss without a way waits for a retry"
+  forall i: slot_t do
+    queue_head(i) -> (steps[i].alloc = (resident(steps[i].handle) | filling(steps[i].handle)))
+  endforall;
+
+invariant "the replay register holds the oldest queued step of one handle"
+  forall i: slot_t do
+    (i < depth & steps[i].issued)
+    -> (queue_head(i) & !(exists j: slot_t do j != i & j < depth & steps[j].issued endexists))
+  endforall;
+
 -- reached
 
 cover "an update waits behind a reserved slot"
@@ -952,8 +1132,27 @@ cover "a commit write is reserved"
 cover "an evicting init writes in its reserved slot"
   reserve[0].kind = V_INIT;
 
-cover "a fill writes in its reserved slot"
-  reserve[0].kind = V_FILL;
+cover "a miss waits without a way"
+  exists i: slot_t do queue_head(i) & !steps[i].alloc endexists;
+
+cover "a miss waits for the victim buffer"
+  exists i: slot_t do
+    queue_head(i) & !steps[i].alloc & !any_free() & any_victim() & fill_space() & victim.valid
+  endexists;
+
+cover "a retry waits in the replay register"
+  exists i: slot_t do i < depth & steps[i].issued & !steps[i].alloc endexists;
+
+cover "a miss evicts at S1"
+  victim.valid & !victim.ready & fill_count > 0;
+
+cover "two fills are listed"
+  fill_count = 2;
+
+cover "a fill read waits for the eviction of its handle"
+  exists k: fill_index_t do
+    k < fill_count & fills[k].state = F_ASK & victim.valid & victim.handle = fills[k].handle
+  endexists;
 
 cover "a step goes ahead of an update"
   priority & skid_count > 0;
