@@ -184,6 +184,15 @@ bits of a commit. It is linked to the next entry of its handle, so each
 handle's entries form a list in arrival order.
 Init and abort never join the queue.
 
+S1 finds the entries of a handle by comparing the S0 handle with the handle
+of every valid entry at once. A match makes an init or abort busy and links a
+proceed or commit behind the matching entry whose tail flag is set. The
+compare reads only registers, so it runs beside the set read from the start
+of S1, and an entry written at the end of one S1 is seen by the next without
+a bypass. The S0 handle is also compared with the three victim buffers and
+with the stack beat in the request register, which is how S1 sees a handle in
+transit.
+
 A miss takes its way at S1 when it can. It needs a way that may be taken (as
 the interface specification defines it in section What each step does), a
 free fill slot and, when the way holds a context, a free victim buffer. The
@@ -194,23 +203,40 @@ steps to other handles must not wait behind it.
 
 The oldest entry of a handle without a way is retried later. It is loaded into
 the replay register with ``replay_alloc`` set and passes S1 like a new miss.
+Only a head entry can be without a way. A step that links behind earlier
+entries of its handle is entered with ``entry_alloc_q`` high whatever the
+head's state, so it is never retried, and the head's retry takes the one way
+for the whole list.
 Retries go only while a fill slot and a victim buffer are free. A failed retry
 holds off all retries for seven cycles and blocks its own entry until every
 other waiting head has had a turn, so retries that keep failing take little of
-S1.
+S1. Nothing keeps a freed way for a waiting head, and a new miss or init to
+its set can take the way before the head's next retry. With W heads waiting,
+each is retried about once in 10 W cycles, so a head whose set keeps getting
+such steps can wait without bound (design review, R10).
 
 The fill list sends its reads in order, one request each. A read waits while
 any victim buffer still holds its handle. The request register is one deep and
 sends victim beats first, so the read leaves only after memory has taken both
-write requests of that eviction. The fill buffer takes the two beats, and the
-fill write then gets its bank after any update and ahead of steps. It writes
-both rows and makes the way valid with SP from the row, a count of zero and
-the replay hold, and the handle's entries become ready. The head entry of each
-ready handle is replayed through the replay register in arrival order, and
-the hold is cleared with the last replay, so the way is not evicted before
-then. Without the hold, two queued handles of one set can keep evicting each
-other's fresh contexts. Ready heads and retries share the replay register,
-lowest entry first, so the order between handles is free.
+write requests of that eviction. A read also waits for as long as a victim
+beat is ready in every cycle, which a stream of evicting inits at the rate of
+the three buffers keeps up (design review, R11). The fill buffer takes the two
+beats, and the fill write then gets its bank after any update and ahead of
+steps. It writes both rows and makes the way valid with SP from the row, a
+count of zero and the replay hold, and the handle's entries become ready. The
+head entry of each ready handle is replayed through the replay register in
+arrival order, and the hold is cleared with the last replay, so the way is not
+evicted before then. Without the hold, two queued handles of one set can keep
+evicting each other's fresh contexts. Ready heads and retries share the replay
+register, lowest entry first, so the order between handles is free.
+
+Whether a replay is the last is read from its entry's tail flag at its own
+S1, not when the replay register is loaded, so a step that links behind it in
+the loading cycle clears the flag in time and keeps the hold. A step that
+links after the fill write is ready at once, because its handle is then
+resident. Every step in S1 takes part in the bank grant, including one that
+only joins the queue, so a step of the handle in the fill write's cycle loses
+its bank to the write and links in the next cycle.
 
 A handle is in transit from the cycle its victim read is granted. The victim
 buffer takes the handle at the grant, three cycles before its data, so that a
@@ -245,8 +271,8 @@ A buffer thus serves one eviction every six cycles. Two buffers would allow
 requests a context. Three buffers, taken and sent in turn, allow 50, so the
 port is the limit.
 
-Revision B0 hooks
------------------
+Revision B0
+-----------
 
 A0 carries the two B0 changes as kept flops, so that B0 touches only spare
 gates and metal:
@@ -257,7 +283,74 @@ gates and metal:
   through the synchronized status path
 
 Synthesis is told to keep them. Because the hooks are in A0, A0 sign-off
-already times the B0 grant loop.
+already times the B0 grant loop. B0 drives their D inputs and changes nothing
+else.
+
+In B0 the step-priority flop of a bank is set when a step was present on that
+bank in S1 and the update took it (``step_present & bank_update``). In the
+next cycle the step goes first: its grant ignores the update, the fill write
+and the second skid entry, and the update and the fill are held off. Only the
+reserved slot still beats it. A step that wins clears the flop, because the
+update did not take the bank in that cycle, so the update wins the cycle after.
+A loss to a fill write or to a reserved slot does not set the flop. A step that
+wins by aging but cannot act (held behind a commit write, or with no link or
+status slot) leaves the slot unused, and the update takes the bank next.
+
+So with an update waiting for the bank in every cycle, each step on that bank
+loses exactly one cycle:
+
+=====  ===================  ========================  ====================
+cycle  step-priority flop   S1 grant                  flop after the edge
+=====  ===================  ========================  ====================
+t      0                    update, step waits        1
+t+1    1                    step (aging)              0
+t+2    0                    update, next step waits   1
+t+3    1                    next step (aging)         0
+=====  ===================  ========================  ====================
+
+A proceed that hits then reaches ``ix_ctx`` in cycle 6 instead of 5, within
+the limit of 7, and the updates keep at least half of the bank. The B0
+workload run checks this on each bank in turn, with a step to the busy bank
+every second or third cycle, and every such proceed must take exactly 6
+cycles. It prints the worst as ``aging_hit_latency_cycles``.
+
+The write data of the bank's S2 register follows the grant, not presence:
+``bank_update`` is masked by the aging step, and the stack row is taken from
+the commit's merged row in its reserved slot, then the update, the fill and
+the init, in that order of the grant signals. An init that wins by aging
+therefore writes its own rows, and the update that waited writes its row in
+the next cycle (design review, R2).
+
+``EVICT_HIT`` is set in the cycle in which S1 takes a new step whose handle
+matches a victim buffer or the stack beat in the request register
+(``step_take & s0_evicting``). Replays and retries never set it, since their
+step was looked up before. The step's outcome does not matter: a busy init or
+abort sets it, and so does a proceed or commit that joins the queue. The flag
+holds until ``core_status_clear[1]``, the one-cycle pulse that a write of one
+to STATUS bit 1 sends from the APB side, and the core reset clears it. A set
+in the cycle of the clear wins, as for ``UPD_ERR``, because the step came after
+the write that sent the clear. The flag reaches the APB copy of STATUS
+through the status snapshot within 11 ``apb_clk`` cycles, and an APB reset
+alone reloads it from the core.
+
+The spare groups were placed with the grid, 9 more around the step-priority
+flops (3 x 3 at 10 um) and 4 around the ``EVICT_HIT`` flop (2 x 2), 69 in
+all. In the current A0 layout:
+
+================  ======================  ======================  ====================
+hook              flop at (um)            groups within 25 um     nearest group
+================  ======================  ======================  ====================
+step priority     (139.3 to 140.6,        13 (11 for bank 3)      2.0 um (3.5 um for
+                  148.5 to 154.4)                                 bank 3)
+``EVICT_HIT``     (21.5, 214.7)           5                       3.7 um
+================  ======================  ======================  ====================
+
+The aging needs a two-input AND per bank, built from the groups beside the
+flops. The flag needs its set term and an AND-OR with the flag, the clear and
+the reset, beside the flop and next to ``status_clear_q[1]``. Its set term
+comes from S1, about 180 um of Manhattan distance away across the macro
+columns, and ``step_take`` settles late in S1, so that path must be timed in
+the ECO layout.
 
 Floorplan
 =========
@@ -364,6 +457,12 @@ the set and bank decode moved into S0 and the write-data steering out of the
 grant. S3 has room for the wire from the macro pins to its register, and S4
 (register to register, like S1) carries the read crossbar across the macro
 field.
+
+The handle compare over the 32 queue entries also sits in S1. It starts from
+registers beside the tag compare, and its result enters the step decision
+next to the hit signals. In run 09 the worst setup path at the slow corner
+was not in S1 but ran from ``mem_req_ready`` to the request data clock gate,
+at +38.1 ps.
 
 At the macro inputs the 40 ps early clock eases hold to 50 + 8 - 40 = 18 ps,
 which the driving register's clock-to-Q and wire cover at the fast corner, so
@@ -484,6 +583,19 @@ update skid buffer, the bank write-data registers, the replay register and the
 replay queue entries. The step-priority and ``EVICT_HIT`` flops are on ungated
 leaves.
 
+Many of these registers are spread over the core. The fill state register,
+for example, feeds the state macros of all four banks, so its 292 flops lie
+along the whole state column (123 x 194 um). With one gate, the tree builder
+hung the gate near the root and built a deep branch of small buffers and long
+wires below it. It balanced that branch on estimated wires, and routing made
+it up to 45 ps slower, so those flops set the port skew (41.5 ps of 50 at SS in
+run 09). Before the tree is built, the flow therefore splits the registers of
+each gate into clusters of at most 80 um (halving the longer side at the
+median) and gives each cluster its own copy of the gate at its centre. The
+copies share the enable and test enable. In run 10, 24 gates got 89 copies,
+and the worst port register lies within 17 ps of the mean at SS. The clock
+latency fell by about 90 ps, because no branch needs deep buffering any more.
+
 Scan and spares
 ===============
 
@@ -515,7 +627,8 @@ Protocol models
 ===============
 
 Two Murphi models under ``model/`` were written from the first version of this
-plan, before the scoreboard RTL, and ``make model`` runs them (outside CI).
+plan, before the scoreboard RTL, and were later brought up to the RTL's miss
+path. ``make model`` runs them (outside CI).
 Both check ownership (a handle in at most one way, no pinned context evicted
 or reused), data (a fill returns the last context written, a read returns the
 last context written, including the committed hit), order (statuses of one
@@ -523,11 +636,13 @@ handle in arrival order, replays in arrival order) and deadlock.
 
 * The message model covers steps, updates, evictions, fills, replays and the
   memory port as atomic messages, on one set of two ways, three handles, a
-  queue of two entries, one victim buffer and one fill. It also proves that
-  every accepted step can still be answered from every state.
+  queue of two entries, one victim buffer and a fill list of two entries. It
+  also proves that every accepted step can still be answered from every
+  state.
 * The pipeline model runs S0 to S3 of one bank cycle by cycle, with the tags,
   counts, replay holds, reservations, the commit merge, the link and victim
-  buffers and the queue, and only the stalls and bypasses of that plan. The
+  buffers, the queue with its replay register and the fill list, and only the
+  stalls and bypasses of that plan. The
   step-priority flop may be set after any step that lost to an update, which
   covers A0 and B0.
 
@@ -553,13 +668,30 @@ Writing the models also fixed these points, which the sections above state:
 * status slots are taken in S1 order
 * the update skid buffer has two entries
 
-The RTL then changed how a miss gets its way. In the models, as in the first
-plan, the fill engine takes a way only when its data is in, and a fill that
-needs a victim reads it with slot t+1 reserved for its write. The RTL takes the
-way, the fill slot and the victim at S1, and writes the fill later in a slot
-of its own, so the fault above cannot arise there. The models do not cover the
-queueing of a miss without a way, its retries or the fill list. The testbench
-exercises them, in ``test=queue_full`` above all.
+The RTL then changed how a miss gets its way. In the first plan the fill
+engine took a way only when its data was in, and a fill that needed a victim
+read it with slot t+1 reserved for its write. The RTL takes the way, the fill
+slot and the victim at S1, and writes the fill later in a slot of its own, so
+the fault above cannot arise there. The models now follow the RTL. A miss
+takes a way that may be taken, a fill slot and, when it evicts, the victim
+buffer at its lookup, and the way waits in the filling state under the new
+tag. A miss that lacks any of them joins the queue without a way, and the
+oldest queued step of its handle is retried later (in the pipeline model
+through the replay register, ahead of new steps). The fill list sends its
+reads in list order, each after the eviction of its own handle, and writes its
+oldest fill into the way taken for it. With two ways a set cannot fill its own
+list, so in the message model a miss may also wait while a way, a fill slot
+and the victim buffer are free, as when other sets hold them.
+
+The new checks are that no way is given twice (a filling way counts), that
+each fill waits in a way of its own and each filling way holds exactly one
+fill slot, that a filling handle has queued steps, that a queued step is ready
+exactly when its context is resident, that the oldest queued step of a handle
+without a way waits for a retry, that fill data goes to the way of its own
+handle, and in the pipeline model that the replay register holds the oldest
+queued step of one handle. Neither model found a fault in the RTL's miss path
+at these sizes. Each new variant's trace became a scenario, and the
+testbench passes all of them.
 
 The cuts keep each run under five minutes. Both models keep at most one node
 fetch outstanding per context and give the data as two bits (closest hit and
@@ -569,6 +701,16 @@ backpressure are left out. The pipeline model's memory is always ready and
 answers a read in one cycle, a commit always carries a hit closer than an
 init's, aborts go only to live handles, and its progress is checked as freedom
 from deadlock, because the stronger check took over five minutes there.
+
+On the miss path both models have one victim buffer where the RTL has three,
+and a fill list of two entries for one set where the RTL has eight for all
+sets, so a full fill list appears only as the other sets' share in the
+message model. The pipeline model holds a retry back for any number of cycles
+in place of the seven-cycle back-off and the blocked entries, loads the
+replay register in arrival order where the RTL takes the lowest queue entry,
+and takes the first way that may be taken where the RTL reads the pseudo-LRU
+bits. The message model lets a miss or an init evict any way that may be
+taken.
 
 Verification
 ============
