@@ -255,10 +255,52 @@ had only the interface specification and the plan.
      - ``test=cases`` (``review_abort_way_reuse``), which fails on an RTL
        copy that keeps the bit
    * - R14
-     - The protocol models predate the miss path, so queueing without a way,
-       retries, the fill list and the shared request register are unchecked
-       by them, and R7 to R11 lie outside what they proved.
+     - The protocol models predated the miss path, so queueing without a way,
+       retries, the fill list and the shared request register were unchecked
+       by them, and R7 to R11 lay outside what they proved.
      - low
-     - None in the RTL. The plan's section on the protocol models states the
-       gap.
-     - no model run; the scenario cases above cover single traces only
+     - Both models now take the way, fill slot and victim at lookup, queue a
+       miss without a way, retry the oldest step of its handle and keep a fill
+       list. They found no fault in the RTL. Six new variants each break one
+       of these rules and stop on the named check. What the models still leave
+       out is listed in the plan, section Protocol models.
+     - ``make model`` (messages 1,417,322 states, pipeline 1,154,718),
+       ``make -C model variants``, ``test=cases`` (the six
+       ``murphi_*`` cases of the miss path)
+
+Surviving mutants
+=================
+
+The mutation run of run 09 left four mutants of the RTL alive. Each is now
+caught by a test or taken up with a proof, and the design was not changed for
+any of them. The patches that reproduce them in the RTL are in
+``tests/cases/mutants``.
+
+=======  ==========================================  ===========  =====================================
+mutant   change                                      outcome      evidence
+=======  ==========================================  ===========  =====================================
+11       pseudo-LRU bits of one set written in       caught       scenario case ``plru_other_set``; the
+         every cycle                                              bench fails on the mutated RTL and on
+                                                                  the mutant of the sign-off run
+93       reset value of one commit-pending bit       caught       scenario case ``evict_after_commits``
+         inverted                                                 (likewise)
+106      a redundant term of the update's way        proved       the equivalence checker gave no
+         valid stuck at 1                            unable to    answer (``make prove-mutants``, exit
+                                                     change an    2); ``check_upd_valid.sh`` proves by
+                                                     output, in   k-induction that an update never finds
+                                                     four parts   a valid way with a zero count, in four
+                                                                  parts joined by hand, each seen to
+                                                                  fail on a planted fault
+7        clock of one replay-queue entry's gate      open         the equivalence checker gave no answer
+         inverted                                                 (exit 2); the gate opens only while the
+                                                                  entry is invalid and every reader is
+                                                                  masked by its valid bit, so only
+                                                                  half-cycle timing and scan shift
+                                                                  change, which no cycle-based check sees
+=======  ==========================================  ===========  =====================================
+
+The checker of the proofs is seen to fail on mutant 3, which it finds not
+equivalent at the stack macro's ``wd_in[48]``. Mutant 13 (the reset write of
+one set's pseudo-LRU bits sent to another bank) was set aside in run 09 and
+survives in later draws. It is believed equivalent, since a set's pseudo-LRU
+bits are rewritten before any eviction reads them, but that is not proved.
