@@ -287,10 +287,11 @@ mutant   change                                      outcome      evidence
 106      a redundant term of the update's way        proved       the equivalence checker gave no
          valid stuck at 1                            unable to    answer (``make prove-mutants``, exit
                                                      change an    2); ``check_upd_valid.sh`` proves by
-                                                     output, in   k-induction that an update never finds
-                                                     four parts   a valid way with a zero count, in four
-                                                                  parts joined by hand, each seen to
-                                                                  fail on a planted fault
+                                                     output, in   k-induction that a way that is not
+                                                     four parts   valid has a zero count, so the update
+                                                                  check does not depend on the term, in
+                                                                  four parts joined by hand, each seen
+                                                                  to fail on a planted fault
 7        clock of one replay-queue entry's gate      open         the equivalence checker gave no answer
          inverted                                                 (exit 2); the gate opens only while the
                                                                   entry is invalid and every reader is
