@@ -305,3 +305,149 @@ equivalent at the stack macro's ``wd_in[48]``. Mutant 13 (the reset write of
 one set's pseudo-LRU bits sent to another bank) was set aside in run 09 and
 survives in later draws. It is believed equivalent, since a set's pseudo-LRU
 bits are rewritten before any eviction reads them, but that is not proved.
+
+Review of revision B0
+=====================
+
+Rows B0-1 to B0-11 come from a review of revision B0 by one reviewer who had
+only the interface specification and the plan. The figures were measured on
+the B0 RTL with the B0 bench and with a directed run outside the bench, on the
+A0 final netlist, and in the timing reports of the ECO layout of run 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - B0-1
+     - Bank 0 has an update waiting in every cycle. A commit wins the bank by
+       aging, which reserves the cycle three later, and a proceed is
+       transferred one cycle after that win. The proceed loses to an update,
+       then to the reserved slot, which also clears the step-priority flop,
+       then to an update again, and reaches ``ix_ctx`` after 8 cycles instead
+       of 6. A replay that takes S1 for bank 1 while the proceed waits clears
+       the flop the same way (8 cycles).
+     - low
+     - Open, as the ECO is being built from the present patch. A hold term,
+       D = (``step_present & bank_update``) | (``step_priority_q`` &
+       (``reserved`` | ~``step_present``) & ~``reset``), keeps the priority
+       through such a cycle in about three spare cells a bank. The plan states
+       the present behaviour.
+     - directed run on the B0 RTL (8 cycles in both cases, 9 with two or three
+       commits ahead); the B0 bench does not meet the case
+   * - B0-2
+     - A fill write and an update wait for bank 0, and an init wins it by
+       aging. The plan named only the update as masked in the write-data
+       select, so the fill's rows could be read as written into the init's
+       way.
+     - low
+     - None in the RTL. The select is steered by the grant signals, and the
+       A0 grant masks the update and the fill write with the aging step and
+       with the reserved slot. The plan now gives the select of both rows and
+       the 17 spare gates that the ECO used.
+     - directed run (two inits won by aging with a fill waiting read back
+       their own rows, and the filled context the memory's, a check seen to
+       fail on a wrong expected row); trace of the A0 netlist
+   * - B0-3
+     - An update to handle H waits in the second skid entry when a proceed to
+       H, transferred in the same cycle, first reaches S1 and loses to the
+       update ahead. The proceed then wins by aging before the update to H and
+       is busy on count 1, where the update first would have made it sent.
+     - low
+     - None in the RTL, because honouring the second entry would defeat aging
+       while the skid buffer is full. The specification's section Revision B0
+       now states the order.
+     - reading of the grant only; 34 directed trials that offered the update
+       just before or with the proceed did not meet the case
+   * - B0-4
+     - The ``EVICT_HIT`` set path runs from the late S1 grant across the macro
+       columns to the flag, and A0 sign-off times neither it nor the aging D
+       inputs, so a failure would show only in the ECO layout.
+     - low
+     - None needed. The ECO layout meets the set path with 5.5 ps of setup
+       slack at the slow corner, the smallest of the block, the aging D
+       inputs with 405 ps or more, and hold on all five hooks with 23 ps or
+       more. A spare scan flop that registers the set term is the fallback.
+       The plan gives the figures.
+     - hook setup and hold paths of the ECO layout of run 10, both corners
+   * - B0-5
+     - Keeping the hook flops does not by itself keep their fan-out. Had
+       synthesis folded their constant outputs, or removed the unread
+       clear-mask bit 1, spare cells could not restore them, since every spare
+       flop is on ``clk``.
+     - low
+     - None needed. In the A0 final netlist each aging flop reaches its
+       bank's write-data registers and their clock gates, the flag reaches
+       ``snapshot_status[1]``, ``status_copy[1]`` and ``apb_prdata[1]``, and
+       ``apb_pwdata[1]`` reaches ``status_clear_q[1]`` through
+       ``clear_pending[1]`` and ``push_clear[1]``. The plan states this, and
+       that a push other than a STATUS write carries a zero clear mask.
+     - structural trace (passes on the A0 netlist, fails on a copy with two
+       connections cut); gate-level simulation with the hooks forced to 1 was
+       not run
+   * - B0-6
+     - STATUS is read with a flag set around a core reset. A read that began
+       as ``rst_n`` fell returned the old value (0x101), and the next, 30 ns
+       later, read zero. A 3 ns pulse of ``rst_n`` was missed by the APB
+       side's synchronizer at 7 of 10 phases, and reads that began up to 57 ns
+       after it returned the old bits.
+     - low
+     - None in the RTL, whose APB side is frozen. The APB copy is cleared by
+       the synchronized core reset. The specification now gives the window
+       and the shortest core reset that STATUS follows.
+     - directed run, with ``UPD_ERR`` on the same snapshot path standing in
+       for ``EVICT_HIT``; ``test=reset_core`` (60 ns reset)
+   * - B0-7
+     - A step transferred while its handle is evicting but looked up after the
+       eviction ended, a retry during a second eviction, and a step that
+       waits in S1 across the end of an eviction. The specification did not
+       say whether these set ``EVICT_HIT``.
+     - low
+     - None in the RTL, which sets the flag at the first lookup of a new step
+       (``step_take & s0_evicting``), so none of the three sets it. The
+       specification now says so.
+     - ``test=hazards`` (busy init and abort, queued proceed, the stack row
+       alone at the memory port, the clear against ``UPD_ERR``); the three
+       cases were not run
+   * - B0-8
+     - Proceeds are sent in every cycle to a bank with an update waiting in
+       every cycle. The plan gave 6 cycles within the limit of 7, and the
+       specification gave no figure for B0.
+     - low
+     - None in the RTL. They take 6, 7 and then 8 cycles, as the front end
+       soon takes one every second cycle. Both documents give the figures and
+       the conditions for 6. The reviewer's case of updates alternating
+       between two banks (7 cycles) was not met, with 5 or 6 in 12 trials.
+     - ``test=workload`` (``aging_hit_latency_cycles`` 6, steps every second
+       or third cycle), directed run
+   * - B0-9
+     - A proceed stalled in S1 on bank 0 with the link full wins by aging every
+       second cycle without acting, so the bank's updates, and those queued
+       behind them for other banks, move at one every second cycle. The plan
+       said that updates flow at one a cycle.
+     - low
+     - None in the RTL, because a flop held for a stalled step would starve
+       the updates. The plan states the halving.
+     - directed run (updates all for bank 0: 50 per 100 cycles, alternating
+       between banks 0 and 1: 100); ``test=workload`` reports
+       ``aging_update_rate_pct`` (59)
+   * - B0-10
+     - A clear of ``EVICT_HIT`` that waits behind an earlier APB write is lost
+       to an APB reset, and the reload brings the flag back. The documents
+       marked the write loss as A0 only.
+     - low
+     - None, as the APB side is frozen. Both documents now say that the loss
+       remains in B0 and leaves the flag set.
+     - not run
+   * - B0-11
+     - Software cannot tell B0 from A0 at the registers, and ``EVICT_HIT``
+       reads 0 in A0.
+     - low
+     - None, as ID lies in the frozen read path and the B0 patch leaves it.
+       The specification states that ID is the same in both revisions and
+       that the revision comes from the identification of the chip.
+     - reading of the register block

@@ -359,6 +359,13 @@ zero once the clear has reached the core and STATUS has followed. Software
 changes CTX_BASE only while no context is resident or in transit, for example
 before the first init after a core reset.
 
+The APB copy of STATUS is cleared when the APB side sees the core reset
+through its own synchronizer. A read whose setup phase falls within about
+three ``apb_clk`` cycles after ``rst_n`` falls can therefore still return the
+old bits. A core reset shorter than two ``apb_clk`` periods may not be seen by
+the APB side at all, and STATUS then keeps its old bits until the core's first
+report, up to about 70 ns after ``rst_n`` rises.
+
 Scan and clock ports (north edge)
 =================================
 
@@ -466,7 +473,34 @@ after a core reset
 Revision B0
 ===========
 
-B0 changes two things, and nothing else at the ports. A step that lost its
-bank to an update in one cycle wins it in the next (one aging bit per bank).
-``EVICT_HIT`` in STATUS is set when a step names a handle whose context is
-being evicted.
+B0 changes two things, and nothing else at the ports or in the registers. A
+step that lost its bank to an update in one cycle wins it in the next (one
+aging bit per bank). ``EVICT_HIT`` in STATUS is set when a step names a handle
+whose context is being evicted.
+
+With an update waiting for a bank in every cycle, a proceed that hits on that
+bank with no other step ahead of it loses the bank once and is offered at
+``ix_ctx`` six cycles after its transfer. Steps sent to that bank in every
+cycle are soon taken only every second cycle, and each proceed among them is
+then offered after eight cycles. The updates keep at least every second cycle
+of the bank. The limit of seven cycles in section Intersection-unit link is for
+updates on other banks, as in A0.
+
+A step that goes first by aging is resolved before every update still waiting
+in the block, including one to its own handle that arrived with it or before
+it. For example, a proceed to a handle whose count is 1 is then busy, although
+the waiting update would have returned the count to zero.
+
+``EVICT_HIT`` is set when the first lookup of a step finds its handle
+evicting, that is from the lookup that chose the context as a victim until
+memory has accepted its second write request. The time of the step's transfer
+does not count, and neither do replays and retries. The step's outcome does
+not matter: a busy init or abort sets it, and so does a proceed or commit that
+joins the queue. A write of one to bit 1 clears it, but a step that sets it in
+the cycle in which the clear reaches the core wins. A core reset clears it.
+The write loss of section Resets remains in B0, and a lost clear leaves
+``EVICT_HIT`` set.
+
+ID reads ``0x52514301`` in both revisions. The block gives software no way to
+tell A0 from B0, so the revision must come from the identification of the
+chip.

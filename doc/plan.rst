@@ -282,9 +282,17 @@ gates and metal:
 * the ``EVICT_HIT`` source flop, whose output already reaches STATUS bit 1
   through the synchronized status path
 
-Synthesis is told to keep them. Because the hooks are in A0, A0 sign-off
-already times the B0 grant loop. B0 drives their D inputs and changes nothing
-else.
+Synthesis is told to keep them. The A0 grant already masks the update and
+the fill write of a bank whose flop is set while a step is present, and the
+write-data select follows the grant, so B0 drives the two D inputs and changes
+nothing else. A structural trace of the A0 final netlist shows that nothing was
+folded away: each flop's output reaches its bank's grant, the state and stack
+write-data registers and their clock gates, the flag's output reaches
+``snapshot_status[1]``, the APB copy and ``apb_prdata[1]``, and
+``apb_pwdata[1]`` reaches ``status_clear_q[1]`` through the clear masks of
+both sides. In A0 ``status_clear_q[1]`` drives only the scan chain. A0
+sign-off times the paths from the flops' outputs, and the ECO layout times the
+paths into their D inputs.
 
 In B0 the step-priority flop of a bank is set when a step was present on that
 bank in S1 and the update took it (``step_present & bank_update``). In the
@@ -292,9 +300,12 @@ next cycle the step goes first: its grant ignores the update, the fill write
 and the second skid entry, and the update and the fill are held off. Only the
 reserved slot still beats it. A step that wins clears the flop, because the
 update did not take the bank in that cycle, so the update wins the cycle after.
-A loss to a fill write or to a reserved slot does not set the flop. A step that
-wins by aging but cannot act (held behind a commit write, or with no link or
-status slot) leaves the slot unused, and the update takes the bank next.
+A loss to a fill write or to a reserved slot does not set the flop. Note that
+a reserved slot, or a replay that takes S1 for another bank, also clears a flop
+that is set, so the step then loses to the update once more (design review,
+B0-1). A step that wins by aging but cannot act (held behind a commit write,
+or with no link or status slot) leaves the slot unused, and the update takes
+the bank next.
 
 So with an update waiting for the bank in every cycle, each step on that bank
 loses exactly one cycle:
@@ -312,14 +323,30 @@ A proceed that hits then reaches ``ix_ctx`` in cycle 6 instead of 5, within
 the limit of 7, and the updates keep at least half of the bank. The B0
 workload run checks this on each bank in turn, with a step to the busy bank
 every second or third cycle, and every such proceed must take exactly 6
-cycles. It prints the worst as ``aging_hit_latency_cycles``.
+cycles. It prints the worst as ``aging_hit_latency_cycles``, and the share of
+cycles in which the bank took an update as ``aging_update_rate_pct`` (6 and
+59 in the B0 bench).
 
-The write data of the bank's S2 register follows the grant, not presence:
-``bank_update`` is masked by the aging step, and the stack row is taken from
-the commit's merged row in its reserved slot, then the update, the fill and
-the init, in that order of the grant signals. An init that wins by aging
-therefore writes its own rows, and the update that waited writes its row in
-the next cycle (design review, R2).
+The figure of 6 holds for a step with no other step, replay or reserved slot
+ahead of it on the bank. Steps sent to the busy bank in every cycle are soon
+taken only every second cycle and reach ``ix_ctx`` after 6, 7 and then 8
+cycles. While a step that won by aging cannot act, the bank alternates between
+the update and the unused slot, so the bank's updates flow at one every second
+cycle, and an update for another bank waits as long as it sits behind one for
+this bank in the shared skid buffer. With ``ix_ctx_ready`` held low and a
+proceed stalled in S1 on bank 0, a directed run took updates that were all for
+bank 0 at 50 per 100 cycles, and updates alternating between banks 0 and 1 at
+100.
+
+The write data of the bank's S2 register follows the grant, not presence.
+``bank_update`` and ``bank_fill`` are both masked by a reserved slot and by the
+aging step. The stack row is taken from the commit's merged row in its
+reserved slot, then the update, the fill and the init, in that order of the
+grant signals, and the state row from the fill when ``bank_fill`` is set and
+from the init otherwise. An init that wins by aging therefore writes its own
+rows, even while a fill write waits for the bank, and the update that waited
+writes its row in the next cycle (design review, R2). An evicting init writes
+its own rows in its reserved slot in the same way.
 
 ``EVICT_HIT`` is set in the cycle in which S1 takes a new step whose handle
 matches a victim buffer or the stack beat in the request register
@@ -331,7 +358,12 @@ to STATUS bit 1 sends from the APB side, and the core reset clears it. A set
 in the cycle of the clear wins, as for ``UPD_ERR``, because the step came after
 the write that sent the clear. The flag reaches the APB copy of STATUS
 through the status snapshot within 11 ``apb_clk`` cycles, and an APB reset
-alone reloads it from the core.
+alone reloads it from the core. Only a STATUS write sets bits of the clear
+mask, and the mask is emptied at each launch, so a CTX_BASE write or the
+re-push after a core reset carries a zero mask unless a STATUS write is still
+waiting to be sent. The write loss of section Known limitation of A0 remains
+in B0, where a lost clear leaves the flag set. ID is the same in both
+revisions.
 
 The spare groups were placed with the grid, 9 more around the step-priority
 flops (3 x 3 at 10 um) and 4 around the ``EVICT_HIT`` flop (2 x 2), 69 in
@@ -351,6 +383,15 @@ the reset, beside the flop and next to ``status_clear_q[1]``. Its set term
 comes from S1, about 180 um of Manhattan distance away across the macro
 columns, and ``step_take`` settles late in S1, so that path must be timed in
 the ECO layout.
+
+The ECO layout of run 10 used 17 spare gates, 9 for the aging and 8 for the
+flag. There the flag's set path meets the slow corner with 5.5 ps of setup
+slack, the smallest of the block. About 130 ps of it is the spare OA22 at
+(151.3, 162.7) um driving the long wire towards the flag. The aging D inputs
+have 405 ps or more. Hold is met with 23 ps or more at the fast corner on all
+five hooks. If a
+later ECO route loses the margin, a spare scan flop beside S1 can register the
+set term, which sets the flag one cycle later.
 
 Floorplan
 =========
