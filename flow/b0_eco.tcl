@@ -49,8 +49,8 @@ proc find_register {pattern} {
 # Signal roots
 #
 # A register's output is its QN pin, the complement. A signal without a register of its own is
-# named by a net and its polarity, and the driver that net had in A0 is checked, so that a
-# rebuilt start database cannot slip a different net in.
+# named by a net and its polarity, and a driver other than the one that net had in A0 is
+# reported.
 proc root_of {signal} {
     global register_roots combinational_roots
     set block [ord::get_db_block]
