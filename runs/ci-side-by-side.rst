@@ -1,0 +1,45 @@
+=====================================
+Continuous integration side by side
+=====================================
+
+``scripts/ci.sh`` used to run its ten checks one after another, about 35
+minutes on a clean clone. It now starts each check as a background job once
+its prerequisite has passed and its threads fit into 15 cores. Placement is
+built once, by its own job, and every later make call is told not to rebuild
+it. The function checks of the sign-off command start beside placement, and
+the early sign-off run on the placed DEF starts right after it, since its
+constraint audit is the longest part. The output keeps one line for each
+check and the total, a job whose prerequisite failed fails without running,
+and ``build/ci/timeline.txt`` records when each job started and ended.
+
+Both scripts were timed in a fresh clone of commit 8e3e764 with an empty
+HOME, on the shared machine while layouts and sign-off runs of this session
+ran beside them. The load is the one-minute load average.
+
+======================  ============  ============================
+check                   one by one    side by side (first settings)
+======================  ============  ============================
+function                464 s         1,830 s (6 threads)
+flow                    132 s         342 s
+early                   1,447 s       2,549 s (4 threads)
+equivalence-case        213 s         528 s
+scan-sim-case           148 s         424 s
+other five              61 s          225 s
+total (wall)            2,465 s       2,775 s
+load, mean (range)      26.5 (0.5-49) 37.0 (21.7-54)
+======================  ============  ============================
+
+Side by side was not faster here, because the machine was already loaded
+well past its 15 cores, and the total is placement plus the early run. The
+early run's constraint audit in shift mode traces every input port on one
+thread and took 22 to 28 minutes by itself, so no schedule brings CI under
+about 25 minutes while that audit is part of it. The final thread settings
+(early run 6 threads, function checks 7) were not timed in a full run: two
+attempts were stopped by the job's own memory guard when other runs held 38
+to 44 GB. On a machine without other load, the expected total is placement
+(about 100 s) plus the early run (about 24 minutes).
+
+A failing check still fails CI: with the flipped-macro case disabled in a
+scratch copy, the script printed
+``ci: floorplan-check-case FAILED`` with the case's last lines, went on with
+the other checks, and ended ``8 passed, 1 failed`` with exit status 2 from make.
