@@ -19,7 +19,7 @@ ran beside them. The load is the one-minute load average.
 ======================  ============  ============================
 check                   one by one    side by side (first settings)
 ======================  ============  ============================
-function                464 s         1,830 s (6 threads)
+function                464 s         1,830 s (5 threads)
 flow                    132 s         342 s
 early                   1,447 s       2,549 s (4 threads)
 equivalence-case        213 s         528 s
