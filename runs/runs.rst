@@ -18,11 +18,14 @@ run  stage reached     WAYS        WNS       TNS       hold WNS  overflow  DRC  
 07   sign-off          3           +36.0     0         +10.8     385 (1)   0      10,547
 08   sign-off          3           +38.1     0         +12.6     269 (1)   0      10,745
 09   sign-off          3           +38.1     0         +12.6     269 (1)   0      10,745
+10   sign-off (3)      3           +24.7 (4) 0         +13.4 (4) 270 (1)   0      10,671
 ===  ================  ==========  ========  ========  ========  ========  =====  ================
 
 (1) gcell edges over the router's derated capacity (25% below the real one);
 none is over the real capacity. (2) read by the sign-off command; the flow
-read +7.7 ps.
+read +7.7 ps. (3) killed during the constraint audit, with 22 checks passed
+and no verdict. (4) the flow's own extraction; the sign-off command's slack
+check passed.
 
 Runs 02 to 04 still carried the combinational APB read path, which set their
 WNS; the ``clk`` domain met by +75 ps and more.
