@@ -19,13 +19,15 @@ run  stage reached     WAYS        WNS       TNS       hold WNS  overflow  DRC  
 08   sign-off          3           +38.1     0         +12.6     269 (1)   0      10,745
 09   sign-off          3           +38.1     0         +12.6     269 (1)   0      10,745
 10   sign-off (3)      3           +24.7 (4) 0         +13.4 (4) 270 (1)   0      10,671
+11   sign-off (5)      3           +35.7 (6) 0         +13.0 (6) 270 (1)   0      10,671
 ===  ================  ==========  ========  ========  ========  ========  =====  ================
 
 (1) gcell edges over the router's derated capacity (25% below the real one);
 none is over the real capacity. (2) read by the sign-off command; the flow
 read +7.7 ps. (3) killed during the constraint audit, with 22 checks passed
 and no verdict. (4) the flow's own extraction; the sign-off command's slack
-check passed.
+check passed. (5) A0 and B0, partial, see its record. (6) read by the
+sign-off command.
 
 Runs 02 to 04 still carried the combinational APB read path, which set their
 WNS; the ``clk`` domain met by +75 ps and more.
