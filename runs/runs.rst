@@ -31,3 +31,7 @@ sign-off command.
 
 Runs 02 to 04 still carried the combinational APB read path, which set their
 WNS; the ``clk`` domain met by +75 ps and more.
+
+Two records stand outside the table: ``b0-eco.rst`` gives the runs of the B0
+ECO, and ``ci-side-by-side.rst`` the timing of continuous integration with
+its checks side by side.
