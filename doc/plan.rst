@@ -634,8 +634,9 @@ run 09). Before the tree is built, the flow therefore splits the registers of
 each gate into clusters of at most 80 um (halving the longer side at the
 median) and gives each cluster its own copy of the gate at its centre. The
 copies share the enable and test enable. In run 10, 24 gates got 89 copies,
-and the worst port register lies within 17 ps of the mean at SS. The clock
-latency fell by about 90 ps, because no branch needs deep buffering any more.
+and the worst port register lies within 17 ps of the mean at SS by the
+flow's extraction. The clock latency fell by about 90 ps, because no branch
+needs deep buffering any more.
 
 Scan and spares
 ===============
