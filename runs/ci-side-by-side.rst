@@ -46,4 +46,4 @@ the other checks, and ended ``8 passed, 1 failed`` with exit status 2 from make.
 
 The final script ran once more in a fresh clone of commit 78e1c44 with an empty
 HOME and ``CI_CORES=8``, beside run 11's two sign-off runs (load about 18 to
-20): ``10 passed, 0 failed`` in 2,758 s, with the early run ending at 2,546 s.
+20): ``10 passed, 0 failed`` in 2,758 s; the early run took 1,588 s of it after placement.
