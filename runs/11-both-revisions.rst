@@ -24,7 +24,8 @@ Results
     A0 (signoff/rqc.toml, whole run, still running at this record)
     PASS  lock, rebuilt (4 of 4), design, size, structure, placement, grid,
           crossings, equiv, lvs, bench (16 of 16), coverage, electrical,
-          parasitics, slack (33 of 33), corners, macros, power, ir
+          parasitics, slack (33 of 33), corners, macros, power, ir, rtl,
+          routing, gatesim (24 of 24)
     B0 (signoff/rqc_b0.toml, partial runs on run 11's B0 layout)
     PASS  frozen (10 of 10), equiv (6 of 6)       --only frozen,equiv
     PASS  slack (33 of 33)                        --only slack,routing,drc,goals
@@ -65,6 +66,7 @@ The B0 paths through spare gates: the ``EVICT_HIT`` set path (from
 has +36.7 ps at SS, and the aging flops' inputs +414 ps and more. The flow's
 own extraction had given the set path +5.5 ps.
 
-Not judged in this run: the A0 checks after ir (routing, rtl, gatesim, drc,
-mutants, the constraint audit, clocks with port skew, goals, record), and on
+Not judged in this run by the time of this record: the A0 checks drc,
+mutants, the constraint audit (exceptions, sdc, constrained), clocks with
+port skew, goals and record, and on
 B0 everything but frozen, equiv and slack. No ``--release`` run was made.
