@@ -196,8 +196,10 @@ views-commit: views
 # The whole sign-off of both revisions, then the project's own checks: scan shift and reset
 # simulations, targets, the base-layer comparison of the two GDS files, the B0 equivalence
 # proof and the spare list. The two sign-off runs and the proof run side by side. Every part
-# runs, and the target fails if any of them failed.
-signoff: gds views b0-gds b0-views
+# runs, and the target fails if any of them failed. The B0 run reads the B0 synthesis netlist
+# (files.synth), so that is built before either run starts. Each sign-off run holds up to
+# 13 GB at its peak: nothing else large may run beside the two.
+signoff: gds views b0-gds b0-views b0-synth
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    > $(PNR_DIR)/signoff.log 2>&1 & a0=$$!; \
@@ -215,7 +217,7 @@ signoff: gds views b0-gds b0-views
 	exit $$status
 
 # The B0 half alone: its sign-off run and the checks that concern it
-signoff-b0: gds b0-gds b0-views
+signoff-b0: gds b0-gds b0-views b0-synth
 	@status=0; \
 	$(MAKE) --no-print-directory b0-equivalence > $(B0_LAYOUT_DIR)/equivalence.log 2>&1 & proof=$$!; \
 	$(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_CORES) --out $(B0_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
@@ -234,6 +236,7 @@ own-checks:
 	$(MAKE) --no-print-directory xcheck-rtl || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	$(MAKE) --no-print-directory test-check-targets || status=1; \
+	$(MAKE) --no-print-directory test-merge-gate-copies || status=1; \
 	$(MAKE) --no-print-directory b0-checks || status=1; \
 	exit $$status
 
@@ -244,6 +247,27 @@ b0-checks:
 	$(MAKE) --no-print-directory test-gds-compare || status=1; \
 	$(MAKE) --no-print-directory b0-spares || status=1; \
 	exit $$status
+
+# The clock gate copies of a routed netlist merged back into their gates, for the logic proof
+# (scripts/merge_gate_copies.py states why the merge holds and checks that it does), and the
+# script's test: a true copy must be merged, a copy on another enable or clock refused.
+MERGE_LIB_ARGS = $(foreach lib,$(SYNTH_LIBS),--lib $(lib))
+
+.PHONY: test-merge-gate-copies
+test-merge-gate-copies:
+	@mkdir -p build/gate_copies; passed=0; failed=0; \
+	for case in good:0:'1 copies merged' bad_enable:1:'ENA differs' bad_clock:1:'clock from'; do \
+	    name=$${case%%:*}; rest=$${case#*:}; want=$${rest%%:*}; says=$${rest#*:}; status=0; \
+	    $(PYTHON) scripts/merge_gate_copies.py tests/cases/gate_copies/$$name.v build/gate_copies/$$name.v \
+	        $(MERGE_LIB_ARGS) > build/gate_copies/$$name.log 2>&1 || status=$$?; \
+	    if [ $$status -eq $$want ] && grep -q "$$says" build/gate_copies/$$name.log; then \
+	        echo "$$name: exit $$status and '$$says', as expected"; passed=$$((passed + 1)); \
+	    else \
+	        echo "$$name: FAILED, expected exit $$want and '$$says', got exit $$status"; \
+	        tail -n 3 build/gate_copies/$$name.log; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # Targets that the sign-off command does not measure: utilization, spare reach, SLVT share, clock figures
 .PHONY: check-targets test-check-targets

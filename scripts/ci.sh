@@ -54,6 +54,7 @@ job flow-checks 2 place flow-checks "make $after_place test-flow-checks PNR_THRE
 job floorplan-check-case 2 place floorplan-check-case "make $after_place test-check-floorplan PNR_THREADS=2"
 job scan-sim-case 2 place scan-sim-case "make $after_place test-scan-sim SIM_THREADS=2"
 job equivalence-case 4 place equivalence-case "make $after_place test-equivalence"
+job merge-copies-case 1 - merge-copies-case "make test-merge-gate-copies"
 
 declare -A state pid_of
 for name in "${names[@]}"; do
