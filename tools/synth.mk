@@ -125,11 +125,24 @@ prove-mutants:
 	done < $(MUTANT_DIR)/index.txt; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# The B0 final netlist against the B0 RTL, with the B0 synthesis as hints. Without a named
-# reset the checker finds no relation between the registers that the spare gates read and
-# ends without an answer, so both designs start from both resets.
-B0_EQCHECK_RESET = {rst_n: 0, apb_rst_n: 0}
+# A routed netlist against the RTL. eqcheck pairs no register under a clock gate copy of the
+# tree (exit 2, "no relation between the registers was found", run 12), so the copies are
+# merged into their gates first by scripts/merge_gate_copies.py, which refuses any copy whose
+# inputs do not come from the original's sources.
+.PHONY: equivalence-final
+equivalence-final: gds build/synth/rqc.v
+	@mkdir -p build/eqcheck
+	@$(PYTHON) scripts/merge_gate_copies.py $(PNR_DIR)/6_final.v build/eqcheck/a0_final.merged.v $(MERGE_LIB_ARGS) \
+	    > build/eqcheck/a0_final.merge.log || { cat build/eqcheck/a0_final.merge.log; exit 1; }
+	@tail -n 1 build/eqcheck/a0_final.merge.log
+	@$(EQCHECK_RUN) build/eqcheck/a0_final.merged.v build/synth/stages $(WAYS) build/eqcheck/a0_final -- $(SYNTH_LIBS)
 
+# The B0 final netlist against the B0 RTL, copies merged as above, with the B0 synthesis as
+# hints.
 b0-equivalence: b0-final b0-synth
-	@EQCHECK_RTL_DIR=$(B0_SRC)/rtl EQCHECK_RESET="$(B0_EQCHECK_RESET)" $(EQCHECK_RUN) $(B0_LAYOUT_DIR)/6_final.v \
+	@mkdir -p build/eqcheck
+	@$(PYTHON) scripts/merge_gate_copies.py $(B0_LAYOUT_DIR)/6_final.v build/eqcheck/b0_final.merged.v $(MERGE_LIB_ARGS) \
+	    > build/eqcheck/b0_final.merge.log || { cat build/eqcheck/b0_final.merge.log; exit 1; }
+	@tail -n 1 build/eqcheck/b0_final.merge.log
+	@EQCHECK_RTL_DIR=$(B0_SRC)/rtl $(EQCHECK_RUN) build/eqcheck/b0_final.merged.v \
 	    $(B0_SYNTH_DIR)/stages $(WAYS) build/eqcheck/b0_final -- $(SYNTH_LIBS)
