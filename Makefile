@@ -194,24 +194,24 @@ views-commit: views
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
 # The whole sign-off of both revisions, then the project's own checks: scan shift and reset
-# simulations, targets, the base-layer comparison of the two GDS files, the B0 equivalence
-# proof and the spare list. The two sign-off runs and the proof run side by side. Every part
-# runs, and the target fails if any of them failed. The B0 run reads the B0 synthesis netlist
-# (files.synth), so that is built before either run starts. Each sign-off run holds up to
-# 13 GB at its peak: nothing else large may run beside the two.
+# simulations, targets, the base-layer comparison of the two GDS files, the equivalence
+# proofs of both final netlists and the spare list. The own checks and the proofs run beside
+# the A0 sign-off run, and the B0 run follows it: each sign-off run holds 11 to 13 GB in its
+# main process alone, and two side by side with the checks ran the machine out of memory
+# (runs 10, 11 and 12). Every part runs, and the target fails if any of them failed. The B0
+# run reads the B0 synthesis netlist (files.synth), so that is built first.
 signoff: gds views b0-gds b0-views b0-synth
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    > $(PNR_DIR)/signoff.log 2>&1 & a0=$$!; \
-	sleep 60; \
-	$(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_CORES) --out $(B0_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
-	    > $(B0_LAYOUT_DIR)/signoff.log 2>&1 & b0=$$!; \
-	$(MAKE) --no-print-directory b0-equivalence > $(B0_LAYOUT_DIR)/equivalence.log 2>&1 & proof=$$!; \
+	$(MAKE) --no-print-directory -k equivalence-final b0-equivalence > $(B0_LAYOUT_DIR)/equivalence.log 2>&1 \
+	    || { status=1; echo "equivalence-final, b0-equivalence: FAILED"; }; \
+	grep -E '^eqcheck: exit|copies merged' $(B0_LAYOUT_DIR)/equivalence.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	wait $$proof || { status=1; echo "b0-equivalence: FAILED"; }; tail -n 3 $(B0_LAYOUT_DIR)/equivalence.log; \
 	wait $$a0 || status=1; \
 	echo "rqc:"; grep -E '^(FAIL|ERROR|SIGNOFF)|^ +(fail|error) ' $(PNR_DIR)/signoff.log; \
-	wait $$b0 || status=1; \
+	$(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_CORES) --out $(B0_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	    > $(B0_LAYOUT_DIR)/signoff.log 2>&1 || status=1; \
 	echo "rqc_b0:"; grep -E '^(FAIL|ERROR|SIGNOFF)|^ +(fail|error) ' $(B0_LAYOUT_DIR)/signoff.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see $(PNR_DIR)/signoff.log, $(B0_LAYOUT_DIR)/signoff.log"; fi; \
 	exit $$status
