@@ -138,11 +138,48 @@ equivalence-final: gds build/synth/rqc.v
 	@$(EQCHECK_RUN) build/eqcheck/a0_final.merged.v build/synth/stages $(WAYS) build/eqcheck/a0_final -- $(SYNTH_LIBS)
 
 # The B0 final netlist against the B0 RTL, copies merged as above, with the B0 synthesis as
-# hints.
+# hints. The B0 synthesis maps the five hook flops onto another kind ($_SDFF_PP0_) than the
+# A0 flops that the ECO keeps ($_DFF_P_), and with hints that name no instance of the netlist
+# eqcheck found no relation between the registers (exit 2), so EQCHECK_LADDER_NAMES renames
+# them in the hints' copy.
+B0_EQCHECK_RUN = EQCHECK_RTL_DIR=$(B0_SRC)/rtl EQCHECK_LADDER_NAMES=1 $(EQCHECK_RUN)
+
+.PHONY: test-b0-equivalence test-ladder-names
 b0-equivalence: b0-final b0-synth
 	@mkdir -p build/eqcheck
 	@$(PYTHON) scripts/merge_gate_copies.py $(B0_LAYOUT_DIR)/6_final.v build/eqcheck/b0_final.merged.v $(MERGE_LIB_ARGS) \
 	    > build/eqcheck/b0_final.merge.log || { cat build/eqcheck/b0_final.merge.log; exit 1; }
 	@tail -n 1 build/eqcheck/b0_final.merge.log
-	@EQCHECK_RTL_DIR=$(B0_SRC)/rtl $(EQCHECK_RUN) build/eqcheck/b0_final.merged.v \
-	    $(B0_SYNTH_DIR)/stages $(WAYS) build/eqcheck/b0_final -- $(SYNTH_LIBS)
+	@$(B0_EQCHECK_RUN) build/eqcheck/b0_final.merged.v $(B0_SYNTH_DIR)/stages $(WAYS) build/eqcheck/b0_final -- $(SYNTH_LIBS)
+
+# The same proof on the A0 final netlist, which lacks the B0 logic, must find the difference
+# (exit 1). Any other exit, a pass included, fails the test.
+test-b0-equivalence: gds b0-synth
+	@mkdir -p build/eqcheck; status=0; \
+	$(PYTHON) scripts/merge_gate_copies.py $(PNR_DIR)/6_final.v build/eqcheck/a0_final_vs_b0.merged.v $(MERGE_LIB_ARGS) \
+	    > build/eqcheck/a0_final_vs_b0.merge.log || { cat build/eqcheck/a0_final_vs_b0.merge.log; exit 1; }; \
+	$(B0_EQCHECK_RUN) build/eqcheck/a0_final_vs_b0.merged.v $(B0_SYNTH_DIR)/stages $(WAYS) build/eqcheck/a0_final_vs_b0 \
+	    -- $(SYNTH_LIBS) > build/eqcheck/a0_final_vs_b0.log 2>&1 || status=$$?; \
+	tail -n 3 build/eqcheck/a0_final_vs_b0.log; \
+	if [ $$status -eq 1 ]; then \
+	    echo "test-b0-equivalence: the A0 netlist differs from the B0 RTL (exit 1), as expected"; \
+	else \
+	    echo "test-b0-equivalence: FAILED, expected exit 1 from the check, got $$status"; exit 1; \
+	fi
+
+# The ladder renaming takes a kept register mapped to another kind and refuses one that the
+# netlist lacks
+test-ladder-names:
+	@mkdir -p build/ladder; passed=0; failed=0; \
+	for case in good:0:'1 renamed' bad:1:'without a unique instance'; do \
+	    name=$${case%%:*}; rest=$${case#*:}; want=$${rest%%:*}; says=$${rest#*:}; status=0; \
+	    cp tests/cases/ladder/$$name.txt build/ladder/$$name.txt; \
+	    python3 tools/eqcheck/ladder_names.py build/ladder/$$name.txt tests/cases/ladder/netlist.v \
+	        > build/ladder/$$name.log 2>&1 || status=$$?; \
+	    if [ $$status -eq $$want ] && grep -q "$$says" build/ladder/$$name.log; then \
+	        echo "$$name: exit $$status and '$$says', as expected"; passed=$$((passed + 1)); \
+	    else \
+	        echo "$$name: FAILED, expected exit $$want and '$$says', got exit $$status"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

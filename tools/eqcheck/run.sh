@@ -3,7 +3,8 @@
 # Usage: run.sh NETLIST STAGES WAYS WORK_DIR [--flip-gate] -- LIBERTY...
 # EQCHECK_RTL_DIR names the RTL folder (rtl by default), for a revision's own tree.
 # EQCHECK_RESET, a map such as "{rst_n: 0}", has both designs start from that reset, held for
-# EQCHECK_RESET_CYCLES ticks.
+# EQCHECK_RESET_CYCLES ticks. EQCHECK_LADDER_NAMES=1 renames the hints' registers to the
+# netlist's where only the cell-kind suffix differs (ladder_names.py).
 set -euo pipefail
 
 netlist=$1
@@ -55,6 +56,12 @@ done
 python3 "$here/copy_netlist.py" "$netlist" "$work/in/netlist.v" --remove-port scan_out "${flip[@]}"
 
 cp -r "$stages" "$work/in/stages"
+
+# A metal-only revision keeps the earlier flip-flops, whose names may differ from the
+# ladder's in their cell-kind suffix
+if [ -n "${EQCHECK_LADDER_NAMES:-}" ]; then
+    python3 "$here/ladder_names.py" "$work/in/stages/ladder.txt" "$work/in/netlist.v" || exit 2
+fi
 
 # An x in the reference may take any value only where the RTL leaves one
 golden_x=free
