@@ -204,9 +204,10 @@ signoff: gds views b0-gds b0-views b0-synth
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    > $(PNR_DIR)/signoff.log 2>&1 & a0=$$!; \
-	$(MAKE) --no-print-directory -k equivalence-final b0-equivalence > $(B0_LAYOUT_DIR)/equivalence.log 2>&1 \
-	    || { status=1; echo "equivalence-final, b0-equivalence: FAILED"; }; \
-	grep -E '^eqcheck: exit|copies merged' $(B0_LAYOUT_DIR)/equivalence.log; \
+	$(MAKE) --no-print-directory -k equivalence-final b0-equivalence test-b0-equivalence \
+	    > $(B0_LAYOUT_DIR)/equivalence.log 2>&1 \
+	    || { status=1; echo "equivalence-final, b0-equivalence, test-b0-equivalence: FAILED"; }; \
+	grep -E '^eqcheck: exit|copies merged|renamed$$|^test-b0-equivalence' $(B0_LAYOUT_DIR)/equivalence.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	wait $$a0 || status=1; \
 	echo "rqc:"; grep -E '^(FAIL|ERROR|SIGNOFF)|^ +(fail|error) ' $(PNR_DIR)/signoff.log; \
@@ -237,6 +238,7 @@ own-checks:
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	$(MAKE) --no-print-directory test-check-targets || status=1; \
 	$(MAKE) --no-print-directory test-merge-gate-copies || status=1; \
+	$(MAKE) --no-print-directory test-ladder-names || status=1; \
 	$(MAKE) --no-print-directory b0-checks || status=1; \
 	exit $$status
 

@@ -55,6 +55,7 @@ job floorplan-check-case 2 place floorplan-check-case "make $after_place test-ch
 job scan-sim-case 2 place scan-sim-case "make $after_place test-scan-sim SIM_THREADS=2"
 job equivalence-case 4 place equivalence-case "make $after_place test-equivalence"
 job merge-copies-case 1 - merge-copies-case "make test-merge-gate-copies"
+job ladder-names-case 1 - ladder-names-case "make test-ladder-names"
 
 declare -A state pid_of
 for name in "${names[@]}"; do
