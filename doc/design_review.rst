@@ -332,13 +332,20 @@ A0 final netlist, and in the timing reports of the ECO layout of run 10.
        of 6. A replay that takes S1 for bank 1 while the proceed waits clears
        the flop the same way (8 cycles).
      - low
-     - Open, as the ECO is being built from the present patch. A hold term,
-       D = (``step_present & bank_update``) | (``step_priority_q`` &
-       (``reserved`` | ~``step_present``) & ~``reset``), keeps the priority
-       through such a cycle in about three spare cells a bank. The plan states
-       the present behaviour.
-     - directed run on the B0 RTL (8 cycles in both cases, 9 with two or three
-       commits ahead); the B0 bench does not meet the case
+     - Open in B0 as released. A hold term, D = (``step_present &
+       bank_update``) | (``step_priority_q`` & (``reserved`` |
+       ~``step_present``) & ~``reset``), keeps the priority through such a
+       cycle. It is built as ``eco/proposed/B0-1_aging_hold.patch`` on the B0
+       RTL and simulated, not laid out: the directed case takes 7 cycles with
+       one commit ahead or a replay (8 before) and 8 with two or three (9
+       before); the cycle of the reserved slot or replay itself cannot be given
+       back. The twelve B0 bench runs pass with it. It needs two spare cells a
+       bank where an A0 net carries ``reserved`` and about three and a half
+       where it must be rebuilt from the crossbar's token registers; the free
+       AO22 and OA22 spares within 18 um of the flops are enough for either.
+       The plan states the present behaviour.
+     - directed run on the B0 RTL, with and without the patch; the B0 bench
+       does not meet the case
    * - B0-2
      - A fill write and an update wait for bank 0, and an init wins it by
        aging. The plan named only the update as masked in the write-data
@@ -451,3 +458,14 @@ A0 final netlist, and in the timing reports of the ECO layout of run 10.
        The specification states that ID is the same in both revisions and
        that the revision comes from the identification of the chip.
      - reading of the register block
+   * - B0-12
+     - Bank 0 is offered an update in every cycle and a fill for bank 0 is
+       ready. A fill write takes its bank only in a cycle without an update
+       for it, and fills have no aging, so in a directed run the fill had not
+       been written after about 50 cycles (A0 and B0 alike).
+     - low
+     - Open. Seen with one update repeated to a pinned handle; whether the
+       intersection unit can keep updates to one bank coming in every cycle
+       with real traffic was not checked. Aging for fills, as for steps, would
+       bound it, and needs a flop a bank (a base-layer change, or spare flops).
+     - directed run on the B0 RTL, outside the bench
