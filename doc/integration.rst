@@ -148,7 +148,8 @@ the chip's clock tree should deliver each clock to its neighbours' registers
 at that arrival. The timing models carry the insertion delay of each clock
 as clock tree path arcs, and the hand-off constraints state the mean arrival
 at their corner in their header. Sign-off holds the clock of every register
-behind a port within 50 ps of the mean, and run 09 measured 41.5 ps at SS.
+behind a port within 50 ps of the mean, and run 12 measured 18.2 ps at SS
+(A0; 18.3 ps in B0).
 
 Resets
 ======
@@ -218,9 +219,9 @@ the sign-off command, which places a reference pin inside the block. The
 hand-off constraints can be read alone instead. Each input delay has the corner's
 mean arrival added and each output delay has it taken off, so that both
 count from the clock edge at the port. For example, with a mean ``clk``
-arrival of 338.2 ps at SS in run 09's layout, the 450 ps input budget of
-``sh_step_valid`` becomes a maximum input delay of 788.2 ps and a minimum of
-338.2 ps.
+arrival of 255.5 ps at SS in run 12's layout, the 450 ps input budget of
+``sh_step_valid`` becomes a maximum input delay of 705.5 ps and a minimum of
+255.5 ps.
 
 On run 09's layout at SS the hand-off constraints gave the same worst slack
 as the committed ones on every input group of the functional ``clk`` ports,
@@ -249,7 +250,8 @@ The block's share of the static IR-drop budget is 2% of the supply on each
 rail, counted from its M9 pins to its cells at the workload's power with
 6 mW for each SRAM macro. Sign-off feeds each rail over all of its M9 pins, so
 the chip's grid must hold the drop up to those pins within the rest of the
-chip's budget. Run 09 measured 0.77% inside the block, at 94.6 mW.
+chip's budget. Run 12 measured 0.71% inside the block, at 95.8 mW (A0) and
+94.8 mW (B0).
 
 Scan
 ====
@@ -272,8 +274,8 @@ chain         ports                      clock        length in run 09
 ``scan_en`` selects the scan input of every flop and forces every clock gate
 open, so shift reaches every register. It is low in functional mode. The
 kit's scan flop has only an inverted output, so the data inverts at every
-flop. The tester shifts at 10 ns on both clocks. In run 09 the scan shift
-simulation of the final netlist passed every chain.
+flop. The tester shifts at 10 ns on both clocks. In run 12 the scan shift
+simulation of the final netlists of both revisions passed every chain.
 
 Revisions A0 and B0
 ===================
@@ -312,8 +314,12 @@ target                     result
 ``make views``             A0 hand-off views in ``build/views``
 ``make views-commit``      the A0 abstract and timing models copied to
                            ``views/``
-``make signoff``           A0 sign-off, with the views and the comparison of
-                           the A0 and B0 base layers
+``make signoff``           both layouts and their views, the sign-off of A0
+                           and then of B0, and the own checks (base-layer
+                           comparison, equivalence proofs of both final
+                           netlists, scan shift, spare list); one sign-off
+                           run peaks near 24 GB, so the two do not run side
+                           by side on a 48 GB machine
 ``make b0-gds``            B0 layout and GDS in ``build/pnr_b0``, made from
                            the A0 database by the metal-only ECO
 ``make b0-views``          B0 hand-off views in ``build/b0_views``
