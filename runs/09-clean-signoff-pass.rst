@@ -52,22 +52,22 @@ shift  FF      hold   +12.9 ps   ``u_evict_fill.fill_write_q[0]`` to ``fill_reti
 Figures
 =======
 
-============================  =========  =========  ==================
-figure                        run 07     run 09     limit
-============================  =========  =========  ==================
-setup slack at SS             +46.7 ps   +38.1 ps   0
-hold slack at FF              +6.1 ps    +12.6 ps   0
-clock latency at SS           318 ps     348 ps
-clock skew at SS              38.3 ps    65.3 ps
-port skew at SS               17.7 ps    41.5 ps    50 ps
-static IR drop                not run    0.77%      2%
-power (workload, TT)          not run    94.6 mW
-die area                      41,232     41,256     41,200 to 41,300
-placed cells                  60,211     63,098
-cell area                     10,547     10,745 um2
-utilization                   58.58%     59.04%
-wire length                   848,701    879,528 um
-============================  =========  =========  ==================
+====================  ========  ==========  ================
+figure                run 07    run 09      limit
+====================  ========  ==========  ================
+setup slack at SS     +46.7 ps  +38.1 ps    0
+hold slack at FF      +6.1 ps   +12.6 ps    0
+clock latency at SS   318 ps    348 ps
+clock skew at SS      38.3 ps   65.3 ps
+port skew at SS       17.7 ps   41.5 ps     50 ps
+static IR drop        not run   0.77%       2%
+power (workload, TT)  not run   94.6 mW
+die area              41,232    41,256      41,200 to 41,300
+placed cells          60,211    63,098
+cell area             10,547    10,745 um2
+utilization           58.58%    59.04%
+wire length           848,701   879,528 um
+====================  ========  ==========  ================
 
 Port skew, the nearest limit, is set by ``u_evict_fill.fill_state_q[72]``,
 whose clock arrives 41.5 ps after the mean at SS (23.2 ps at TT, and the FF

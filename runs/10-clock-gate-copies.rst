@@ -37,21 +37,21 @@ judged, so this run has no verdict. Run 11 repeats it.
 Figures of the flow's final report, which reads the router's extraction and
 gave 39.8 ps for run 09 where the sign-off command gave 41.5:
 
-===================================  ===========  ===========
-figure (SS unless named)             run 09       run 10
-===================================  ===========  ===========
-worst port register offset           +39.8 ps     +16.4 ps
-``sh`` ports, early and late         -14.3, +26.4 -11.6, +15.1
-``ix`` ports, early and late         -18.3, +9.1  -10.9, +13.7
-``mem`` ports, early and late        -7.4, +39.8  -15.1, +16.4
-worst port register offset at FF     -13.7 ps     -15.1 ps
-clock latency, min / mean / max      329 / 347 / 391 ps  240 / 255 / 273 ps
-clock skew at SS, at FF              61.6, 30.5 ps  33.0, 29.1 ps
-hold cells after the tree            1,363        1,095
-setup WNS at SS (flow)               +26.3 ps     +24.7 ps
-hold WNS at FF (flow)                +13.0 ps     +13.4 ps
-cells placed                         63,098       61,532
-===================================  ===========  ===========
+================================  ==================  ==================
+figure (SS unless named)          run 09              run 10
+================================  ==================  ==================
+worst port register offset        +39.8 ps            +16.4 ps
+``sh`` ports, early and late      -14.3, +26.4        -11.6, +15.1
+``ix`` ports, early and late      -18.3, +9.1         -10.9, +13.7
+``mem`` ports, early and late     -7.4, +39.8         -15.1, +16.4
+worst port register offset at FF  -13.7 ps            -15.1 ps
+clock latency, min / mean / max   329 / 347 / 391 ps  240 / 255 / 273 ps
+clock skew at SS, at FF           61.6, 30.5 ps       33.0, 29.1 ps
+hold cells after the tree         1,363               1,095
+setup WNS at SS (flow)            +26.3 ps            +24.7 ps
+hold WNS at FF (flow)             +13.0 ps            +13.4 ps
+cells placed                      63,098              61,532
+================================  ==================  ==================
 
 The equivalence of the final netlist with the clock gate copies was checked
 by the sign-off command on the trial layout (equiv, 6 of 6) and again in this

@@ -104,21 +104,21 @@ shift  FF      hold   +13.0 ps   as func FF hold
 Figures
 =======
 
-===================================  ===========  ===========  ===========  ==================
-figure                              run 09 (A0)  run 12 A0    run 12 B0    limit
-===================================  ===========  ===========  ===========  ==================
-setup slack at SS                   +38.1 ps     +35.7 ps     +35.6 ps     0
-hold slack at FF                    +12.6 ps     +13.0 ps     +13.0 ps     0
-port skew at SS (sign-off)          41.5 ps      18.2 ps      18.3 ps      50 ps
-clock latency at SS (flow)          348 ps       255 ps       255 ps
-clock skew at SS (flow)             65.3 ps      33.0 ps      33.0 ps
-static IR drop, VDD                 0.77%        0.71%        0.71%        2%
-power (workload, TT)                94.6 mW      95.8 mW      94.8 mW
-placed cells                        63,098       61,532       61,532
-cell area                           10,745 um2   10,671 um2   10,671 um2
-wire length                         879,528 um   883,182 um   883,753 um
-mutants (all, control)              93.3%, 90%   96.7%, 95%   93.3%, 90%   85%, 70%
-===================================  ===========  ===========  ===========  ==================
+==========================  ===========  ==========  ==========  ========
+figure                      run 09 (A0)  run 12 A0   run 12 B0   limit
+==========================  ===========  ==========  ==========  ========
+setup slack at SS           +38.1 ps     +35.7 ps    +35.6 ps    0
+hold slack at FF            +12.6 ps     +13.0 ps    +13.0 ps    0
+port skew at SS (sign-off)  41.5 ps      18.2 ps     18.3 ps     50 ps
+clock latency at SS (flow)  348 ps       255 ps      255 ps
+clock skew at SS (flow)     65.3 ps      33.0 ps     33.0 ps
+static IR drop, VDD         0.77%        0.71%       0.71%       2%
+power (workload, TT)        94.6 mW      95.8 mW     94.8 mW
+placed cells                63,098       61,532      61,532
+cell area                   10,745 um2   10,671 um2  10,671 um2
+wire length                 879,528 um   883,182 um  883,753 um
+mutants (all, control)      93.3%, 90%   96.7%, 95%  93.3%, 90%  85%, 70%
+==========================  ===========  ==========  ==========  ========
 
 The port skew figure is the sign-off command's, and its worst register is
 now ``u_evict_fill.req_line_q[5]``, 18.2 ps after the mean, where run 09 had

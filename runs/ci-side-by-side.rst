@@ -16,18 +16,18 @@ Both scripts were timed in a fresh clone of commit 8e3e764 with an empty
 HOME, on the shared machine while layouts and sign-off runs of this session
 ran beside them. The load is the one-minute load average.
 
-======================  ============  ============================
-check                   one by one    side by side (first settings)
-======================  ============  ============================
-function                464 s         1,830 s (5 threads)
-flow                    132 s         342 s
-early                   1,447 s       2,549 s (4 threads)
-equivalence-case        213 s         528 s
-scan-sim-case           148 s         424 s
-other five              61 s          225 s
-total (wall)            2,465 s       2,775 s
-load, mean (range)      26.5 (0.5-49) 37.0 (21.7-54)
-======================  ============  ============================
+==================  =============  =============================
+check               one by one     side by side (first settings)
+==================  =============  =============================
+function            464 s          1,830 s (5 threads)
+flow                132 s          342 s
+early               1,447 s        2,549 s (4 threads)
+equivalence-case    213 s          528 s
+scan-sim-case       148 s          424 s
+other five          61 s           225 s
+total (wall)        2,465 s        2,775 s
+load, mean (range)  26.5 (0.5-49)  37.0 (21.7-54)
+==================  =============  =============================
 
 Side by side was not faster here, because the machine was already loaded
 well past its 15 cores, and the total is placement plus the early run. The

@@ -6,22 +6,22 @@ One line per run that decided something. Slack figures are at the slow corner
 (SS, 0.63 V, 100 C) for setup and the fast corner for hold, in ps. Each run
 has a record of its own in this folder.
 
-===  ================  ==========  ========  ========  ========  ========  =====  ================
-run  stage reached     WAYS        WNS       TNS       hold WNS  overflow  DRC    cell area um2
-===  ================  ==========  ========  ========  ========  ========  =====  ================
-01   synthesis         4 and 3     n/a       n/a       n/a       n/a       n/a    8,812 / 8,105
-02   placement         3           -192.4    -5,957    n/a       n/a       n/a    not recorded
-03   clock tree        3           -206.0    -6,315    +6.7      n/a       n/a    10,620
-04   detailed route    3           -204.2    not read  +4.3      543 (1)   76     not recorded
-05   GDS               3           +42.0     0         +5.9      324 (1)   2      10,969
-06   sign-off          3           +55.7     0         -0.9 (2)  not read  0      10,886
-07   sign-off          3           +36.0     0         +10.8     385 (1)   0      10,547
-08   sign-off          3           +38.1     0         +12.6     269 (1)   0      10,745
-09   sign-off          3           +38.1     0         +12.6     269 (1)   0      10,745
-10   sign-off (3)      3           +24.7 (4) 0         +13.4 (4) 270 (1)   0      10,671
-11   sign-off (5)      3           +35.7 (6) 0         +13.0 (6) 270 (1)   0      10,671
-12   sign-off (7)      3           +35.7 (6) 0         +13.0 (6) 270 (1)   0      10,671
-===  ================  ==========  ========  ========  ========  ========  =====  ================
+===  ==============  =======  =========  ========  =========  ========  ===  =============
+run  stage reached   WAYS     WNS        TNS       hold WNS   overflow  DRC  cell area um2
+===  ==============  =======  =========  ========  =========  ========  ===  =============
+01   synthesis       4 and 3  n/a        n/a       n/a        n/a       n/a  8,812 / 8,105
+02   placement       3        -192.4     -5,957    n/a        n/a       n/a  not recorded
+03   clock tree      3        -206.0     -6,315    +6.7       n/a       n/a  10,620
+04   detailed route  3        -204.2     not read  +4.3       543 (1)   76   not recorded
+05   GDS             3        +42.0      0         +5.9       324 (1)   2    10,969
+06   sign-off        3        +55.7      0         -0.9 (2)   not read  0    10,886
+07   sign-off        3        +36.0      0         +10.8      385 (1)   0    10,547
+08   sign-off        3        +38.1      0         +12.6      269 (1)   0    10,745
+09   sign-off        3        +38.1      0         +12.6      269 (1)   0    10,745
+10   sign-off (3)    3        +24.7 (4)  0         +13.4 (4)  270 (1)   0    10,671
+11   sign-off (5)    3        +35.7 (6)  0         +13.0 (6)  270 (1)   0    10,671
+12   sign-off (7)    3        +35.7 (6)  0         +13.0 (6)  270 (1)   0    10,671
+===  ==============  =======  =========  ========  =========  ========  ===  =============
 
 (1) gcell edges over the router's derated capacity (25% below the real one);
 none is over the real capacity. (2) read by the sign-off command; the flow
