@@ -207,7 +207,7 @@ signoff: gds views b0-gds b0-views b0-synth
 	$(MAKE) --no-print-directory -k equivalence-final b0-equivalence test-b0-equivalence \
 	    > $(B0_LAYOUT_DIR)/equivalence.log 2>&1 \
 	    || { status=1; echo "equivalence-final, b0-equivalence, test-b0-equivalence: FAILED"; }; \
-	grep -E '^eqcheck: exit|copies merged|renamed$$|^test-b0-equivalence' $(B0_LAYOUT_DIR)/equivalence.log; \
+	grep -E ': exit [0-9]+ after|copies merged|renamed$$|^test-b0-equivalence' $(B0_LAYOUT_DIR)/equivalence.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	wait $$a0 || status=1; \
 	echo "rqc:"; grep -E '^(FAIL|ERROR|SIGNOFF)|^ +(fail|error) ' $(PNR_DIR)/signoff.log; \
