@@ -313,6 +313,8 @@ Rows B0-1 to B0-11 come from a review of revision B0 by one reviewer who had
 only the interface specification and the plan. The figures were measured on
 the B0 RTL with the B0 bench and with a directed run outside the bench, on the
 A0 final netlist, and in the timing reports of the ECO layout of run 10.
+B0-12 came from a directed run of the B0 RTL, and B0-13 from the step-priority
+checker that was written for B0-1.
 
 .. list-table::
    :header-rows: 1
@@ -332,20 +334,26 @@ A0 final netlist, and in the timing reports of the ECO layout of run 10.
        of 6. A replay that takes S1 for bank 1 while the proceed waits clears
        the flop the same way (8 cycles).
      - low
-     - Open in B0 as released. A hold term, D = (``step_present &
+     - Fixed in B0 from run 14 on, by the ECO. A kept term, D = (``step_present &
        bank_update``) | (``step_priority_q`` & (``reserved`` |
-       ~``step_present``) & ~``reset``), keeps the priority through such a
-       cycle. It is built as ``eco/proposed/B0-1_aging_hold.patch`` on the B0
-       RTL and simulated, not laid out: the directed case takes 7 cycles with
-       one commit ahead or a replay (8 before) and 8 with two or three (9
-       before); the cycle of the reserved slot or replay itself cannot be given
-       back. The twelve B0 bench runs pass with it. It needs two spare cells a
-       bank where an A0 net carries ``reserved`` and about three and a half
-       where it must be rebuilt from the crossbar's token registers; the free
-       AO22 and OA22 spares within 18 um of the flops are enough for either.
-       The plan states the present behaviour.
-     - directed run on the B0 RTL, with and without the patch; the B0 bench
-       does not meet the case
+       ~``step_present``) & ~``reset``), holds the flop through such a cycle.
+       No A0 net carries ``reserved``, so the ECO rebuilds it from the
+       crossbar's token registers: 14 more spare gates (two NOR2 shared, then
+       an AO22, an OA22 and an AO22 for each bank), 31 in all. The case now
+       takes 7 cycles with one commit ahead or a replay (8 in the first B0
+       layout of runs 10 to 13) and 8 with two or three (9 before). The cycle
+       of the reserved slot or replay itself cannot be given back, and the
+       interface specification states the bound so.
+     - B0 bench: the aging-slot trials at the end of ``test=hazards`` (also
+       ``+test=aging_slots``), which sweep the proceed's send time behind one
+       to three commits and a replay, with limits of 7 and 8 cycles, FIGUREs
+       ``aging_slot_latency_cycles`` and ``aging_slot_more_latency_cycles``;
+       and ``make b0-aging-check``, the twelve B0 runs with a step-priority
+       checker bound into ``rqc_tag``. On the first layout's RTL the trials
+       give 8 and 9 and fail, and the checker reports a second loss to an
+       update in 7 of the 12 runs (``make test-b0-aging-check``). The B0
+       layout against the B0 RTL is proved equal, and the first B0 layout
+       against it is not (run 14).
    * - B0-2
      - A fill write and an update wait for bank 0, and an init wins it by
        aging. The plan named only the update as masked in the write-data
@@ -355,7 +363,7 @@ A0 final netlist, and in the timing reports of the ECO layout of run 10.
      - None in the RTL. The select is steered by the grant signals, and the
        A0 grant masks the update and the fill write with the aging step and
        with the reserved slot. The plan now gives the select of both rows and
-       the 17 spare gates that the ECO used.
+       the spare gates that the ECO used.
      - directed run (two inits won by aging with a fill waiting read back
        their own rows, and the filled context the memory's, a check seen to
        fail on a wrong expected row); trace of the A0 netlist
@@ -469,3 +477,17 @@ A0 final netlist, and in the timing reports of the ECO layout of run 10.
        with real traffic was not checked. Aging for fills, as for steps, would
        bound it, and needs a flop a bank (a base-layer change, or spare flops).
      - directed run on the B0 RTL, outside the bench
+   * - B0-13
+     - Bank 0 is offered an update in every cycle. A step in S0 loses the
+       bank to an update and sets the flop, and in the next cycle a replay for
+       bank 0 takes S1 and wins the bank with that flop. The flop is kept per
+       bank, not per step, so the step in S0 then loses to an update a second
+       time before it wins.
+     - low
+     - Open. Each replay for the bank can cost a waiting step one more cycle
+       lost to an update, and replays of one handle are few, so the wait stays
+       bounded. A flag for each source would need a second flop a bank. The
+       cost in latency was not measured.
+     - the step-priority checker of ``make b0-aging-check`` counts these
+       hand-overs and lets them pass (17 to 49 a run in the workload, random
+       and reset runs)

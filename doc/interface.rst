@@ -474,13 +474,17 @@ Revision B0
 ===========
 
 B0 changes two things, and nothing else at the ports or in the registers. A
-step that lost its bank to an update in one cycle wins it in the next (one
-aging bit per bank). ``EVICT_HIT`` in STATUS is set when a step names a handle
+step that lost its bank to an update in one cycle wins it in the next cycle
+in which it can have the bank (one aging bit per bank). A cycle in which the
+bank's write slot is reserved for an init or a commit, or in which a replay
+holds the lookup stage for another bank, does not count, and the step keeps
+its turn through it. ``EVICT_HIT`` in STATUS is set when a step names a handle
 whose context is being evicted.
 
 With an update waiting for a bank in every cycle, a proceed that hits on that
 bank with no other step ahead of it loses the bank once and is offered at
-``ix_ctx`` six cycles after its transfer. Steps sent to that bank in every
+``ix_ctx`` six cycles after its transfer, and one cycle later for each
+reserved slot or replay that comes between. Steps sent to that bank in every
 cycle are soon taken only every second cycle, and each proceed among them is
 then offered after eight cycles. The updates keep at least every second cycle
 of the bank. The limit of seven cycles in section Intersection-unit link is for

@@ -300,12 +300,22 @@ next cycle the step goes first: its grant ignores the update, the fill write
 and the second skid entry, and the update and the fill are held off. Only the
 reserved slot still beats it. A step that wins clears the flop, because the
 update did not take the bank in that cycle, so the update wins the cycle after.
-A loss to a fill write or to a reserved slot does not set the flop. Note that
-a reserved slot, or a replay that takes S1 for another bank, also clears a flop
-that is set, so the step then loses to the update once more (design review,
-B0-1). A step that wins by aging but cannot act (held behind a commit write,
-or with no link or status slot) leaves the slot unused, and the update takes
-the bank next.
+A loss to a fill write or to a reserved slot does not set the flop.
+
+A set flop is kept through a cycle in which the step cannot have the bank,
+that is a reserved slot of the bank or a cycle in which no step for the bank
+is in S1 (a replay holds S1 for another bank, and the waiting step is back in
+S0):
+
+    step_priority_q <= (step_present & bank_update)
+                     | (step_priority_q & (reserved | ~step_present) & ~reset)
+
+The kept term closes review finding B0-1, where the first B0 layout cleared
+the flop in such a cycle and the step then lost to the update once more. The
+flop feeds itself through the kept term, so the term takes the core reset.
+A step that wins by aging but cannot act (held behind a commit write, or with
+no link or status slot) leaves the slot unused and clears the flop, and the
+update takes the bank next.
 
 So with an update waiting for the bank in every cycle, each step on that bank
 loses exactly one cycle:
@@ -328,7 +338,11 @@ cycles in which the bank took an update as ``aging_update_rate_pct`` (6 and
 59 in the B0 bench).
 
 The figure of 6 holds for a step with no other step, replay or reserved slot
-ahead of it on the bank. Steps sent to the busy bank in every cycle are soon
+ahead of it on the bank. A reserved slot or a replay between the lost cycle
+and the win adds its own cycle and no more, so a proceed behind one commit
+that won the bank by aging, or behind one replay, takes 7 cycles, and behind
+two or three such commits 8 (the B0 bench's run ``aging_slots``; the first B0
+layout took 8 and 9). Steps sent to the busy bank in every cycle are soon
 taken only every second cycle and reach ``ix_ctx`` after 6, 7 and then 8
 cycles. While a step that won by aging cannot act, the bank alternates between
 the update and the unused slot, so the bank's updates flow at one every second
@@ -377,21 +391,25 @@ step priority     (139.3 to 140.6,        13 (11 for bank 3)      2.0 um (3.5 um
 ``EVICT_HIT``     (21.5, 214.7)           5                       3.7 um
 ================  ======================  ======================  ====================
 
-The aging needs a two-input AND per bank, built from the groups beside the
-flops. The flag needs its set term and an AND-OR with the flag, the clear and
-the reset, beside the flop and next to ``status_clear_q[1]``. Its set term
-comes from S1, about 180 um of Manhattan distance away across the macro
-columns, and ``step_take`` settles late in S1, so that path must be timed in
-the ECO layout.
+The aging needs a two-input AND per bank and the kept term, built from the
+groups beside the flops. No A0 net carries ``reserved``, so the kept term
+rebuilds it from the crossbar's token registers (stage 0 for the init slot,
+stage 2 for the commit slot): two NOR2 shared by the four banks, then an
+AO22, an OA22 and an AO22 for each bank. The flag needs its set term and an
+AND-OR with the flag, the clear and the reset, beside the flop and next to
+``status_clear_q[1]``. Its set term comes from S1, about 180 um of Manhattan
+distance away across the macro columns, and ``step_take`` settles late in S1,
+so that path must be timed in the ECO layout.
 
-The ECO layout of run 10 used 17 spare gates, 9 for the aging and 8 for the
-flag. There the flag's set path meets the slow corner with 5.5 ps of setup
-slack, the smallest of the block. About 130 ps of it is the spare OA22 at
-(151.3, 162.7) um driving the long wire towards the flag. The aging D inputs
-have 405 ps or more. Hold is met with 23 ps or more at the fast corner on all
-five hooks. If a
-later ECO route loses the margin, a spare scan flop beside S1 can register the
-set term, which sets the flag one cycle later.
+The ECO layout uses 31 spare gates, 23 for the aging and 8 for the flag
+(run 14; the first B0 layout of runs 10 to 13 used 17, without the kept
+term). By the flow's extraction, the flag's set path meets the slow corner
+with 4.7 ps of setup slack, the smallest of the block, and about 130 ps of it
+is the spare OA22 at (151.3, 162.7) um driving the long wire towards the
+flag. The aging D inputs have 304 ps or more, and hold is met with 44 ps or
+more at the fast corner on all five hooks. If a later ECO route loses the
+margin, a spare scan flop beside S1 can register the set term, which sets the
+flag one cycle later.
 
 Floorplan
 =========

@@ -16,6 +16,22 @@ set register_roots {
     rst_n_sync {u_reset_sync.stage2_q$*}
     evict_hit_clear {u_apb_regs.status_clear_q\[1\]$*}
     evict_hit {u_tag.evict_hit_q$*}
+    step_priority_0 {u_tag.step_priority_q\[0\]$*}
+    step_priority_1 {u_tag.step_priority_q\[1\]$*}
+    step_priority_2 {u_tag.step_priority_q\[2\]$*}
+    step_priority_3 {u_tag.step_priority_q\[3\]$*}
+    token_valid_0 {u_xbar.token_valid_q\[0\]$*}
+    token_valid_2 {u_xbar.token_valid_q\[2\]$*}
+    token_init {u_xbar.token_init_q$*}
+    token_commit_2 {u_xbar.token_commit_q\[2\]$*}
+    init_bank_0 {u_xbar.token_bank_oh_q\[0\]$*}
+    init_bank_1 {u_xbar.token_bank_oh_q\[1\]$*}
+    init_bank_2 {u_xbar.token_bank_oh_q\[2\]$*}
+    init_bank_3 {u_xbar.token_bank_oh_q\[3\]$*}
+    commit_bank_0 {u_xbar.token_bank_oh_q\[8\]$*}
+    commit_bank_1 {u_xbar.token_bank_oh_q\[9\]$*}
+    commit_bank_2 {u_xbar.token_bank_oh_q\[10\]$*}
+    commit_bank_3 {u_xbar.token_bank_oh_q\[11\]$*}
 }
 
 # Signals that no register holds: signal, net, polarity (1 true, 0 complement), A0 driver.
@@ -35,10 +51,16 @@ set combinational_roots {
 # Gates in the order they are built: name, spare kind, inputs (signal:polarity or an earlier
 # gate), and the cells whose centre the nearest free spare is sought around.
 #
-# Aging, step_priority_q[b] <= step_present[b] & bank_update[b]. No A0 net carries step_present,
-# so it comes from the registers behind the S1 select (replay first):
+# Aging, step_priority_q[b] <= step_present[b] & bank_update[b]
+#                          | step_priority_q[b] & (reserved[b] | ~step_present[b]) & ~reset.
+# No A0 net carries step_present, so it comes from the registers behind the S1 select (replay
+# first), and reserved comes from the crossbar's token registers (token stage 0 for the init
+# slot, stage 2 for the commit slot; bank b of stage s is token_bank_oh_q[4s + b] once flat):
 #   step_present[b] = replay_valid ? replay_bank_oh[b] : s0_valid & s0_bank_oh[b]
 #   step_absent[b]  = (~replay_valid | ~replay_bank_oh[b]) & (replay_valid | ~s0_valid | ~s0_bank_oh[b])
+#   reserved[b]     = token_valid[0] & token_init & init_bank[b] | token_valid[2] & token_commit[2] & commit_bank[b]
+# The kept term is built after the gates of the first B0 layout, so that those take the same
+# spares as before.
 #
 # EVICT_HIT, evict_hit_q <= ~reset & (step_take & s0_evicting | evict_hit_q & ~evict_hit_clear),
 # with s0_evicting = victim_match & ~replay_valid, so a set wins over a clear in the same cycle.
@@ -68,13 +90,28 @@ set patch_gates {
     step_take_west oa22 {step_take:1 low step_take:1 low} {_055879_}
     evict_taken_n nand2 {step_take_west evict_ready} {{u_tag.evict_hit_q$*}}
     evict_next nand2 {evict_taken_n evict_kept_n} {{u_tag.evict_hit_q$*}}
+
+    init_live nor2 {token_valid_0:0 token_init:0} {{u_tag.step_priority_q\[0\]$*} {u_tag.step_priority_q\[3\]$*}}
+    commit_live nor2 {token_valid_2:0 token_commit_2:0} {{u_tag.step_priority_q\[0\]$*} {u_tag.step_priority_q\[3\]$*}}
+    reserved_0 ao22 {init_live init_bank_0:1 commit_live commit_bank_0:1} {{u_tag.step_priority_q\[0\]$*}}
+    step_kept_0 oa22 {reserved_0 step_absent_0 rst_n_sync:1 rst_n_sync:1} {{u_tag.step_priority_q\[0\]$*}}
+    step_next_0 ao22 {step_priority_0:1 step_kept_0 step_aged_0 step_aged_0} {{u_tag.step_priority_q\[0\]$*}}
+    reserved_1 ao22 {init_live init_bank_1:1 commit_live commit_bank_1:1} {{u_tag.step_priority_q\[1\]$*}}
+    step_kept_1 oa22 {reserved_1 step_absent_1 rst_n_sync:1 rst_n_sync:1} {{u_tag.step_priority_q\[1\]$*}}
+    step_next_1 ao22 {step_priority_1:1 step_kept_1 step_aged_1 step_aged_1} {{u_tag.step_priority_q\[1\]$*}}
+    reserved_2 ao22 {init_live init_bank_2:1 commit_live commit_bank_2:1} {{u_tag.step_priority_q\[2\]$*}}
+    step_kept_2 oa22 {reserved_2 step_absent_2 rst_n_sync:1 rst_n_sync:1} {{u_tag.step_priority_q\[2\]$*}}
+    step_next_2 ao22 {step_priority_2:1 step_kept_2 step_aged_2 step_aged_2} {{u_tag.step_priority_q\[2\]$*}}
+    reserved_3 ao22 {init_live init_bank_3:1 commit_live commit_bank_3:1} {{u_tag.step_priority_q\[3\]$*}}
+    step_kept_3 oa22 {reserved_3 step_absent_3 rst_n_sync:1 rst_n_sync:1} {{u_tag.step_priority_q\[3\]$*}}
+    step_next_3 ao22 {step_priority_3:1 step_kept_3 step_aged_3 step_aged_3} {{u_tag.step_priority_q\[3\]$*}}
 }
 
 # Hook flops and the gate that drives each D
 set patch_hooks {
-    {u_tag.step_priority_q\[0\]$*} step_aged_0
-    {u_tag.step_priority_q\[1\]$*} step_aged_1
-    {u_tag.step_priority_q\[2\]$*} step_aged_2
-    {u_tag.step_priority_q\[3\]$*} step_aged_3
+    {u_tag.step_priority_q\[0\]$*} step_next_0
+    {u_tag.step_priority_q\[1\]$*} step_next_1
+    {u_tag.step_priority_q\[2\]$*} step_next_2
+    {u_tag.step_priority_q\[3\]$*} step_next_3
     {u_tag.evict_hit_q$*} evict_next
 }

@@ -40,19 +40,23 @@ diff -ru a/rtl/rqc_tag.sv b/rtl/rqc_tag.sv
      // S1 step source, replays first
      logic                  s1_valid;
      logic [1:0]            s1_op;
-@@ -176,6 +168,11 @@
+@@ -176,6 +168,15 @@
      assign upd_take     = |bank_update;
      assign fill_take    = |bank_fill;
  
-+    // Step aging: a step that lost its bank to an update goes first in the next cycle
++    // Step aging: a step that lost its bank to an update goes first in the next cycle it
++    // can have the bank. The flag is kept through a reserved slot and through a replay that
++    // holds S1 for another bank, since neither cycle lets the waiting step in. The kept term
++    // feeds the flag back on itself, so it takes the reset.
 +    always_ff @(posedge clk) begin
-+        step_priority_q <= step_present & bank_update;
++        step_priority_q <= (step_present & bank_update)
++                         | (step_priority_q & (reserved | ~step_present) & {4{~reset}});
 +    end
 +
      // Set read for the step
      logic [WAYS-1:0]      way_valid;
      logic [WAYS-1:0]      way_filling;
-@@ -363,6 +360,13 @@
+@@ -363,6 +364,13 @@
      assign status_later      = read_done;
      assign victim_alloc      = step_take & evict;
      assign fill_alloc        = step_take & alloc_fill;
