@@ -101,3 +101,59 @@ test-xcheck:
 	    echo "drop_reset: the reset check failed without the expected message"; tail -n 5 build/xcheck/drop_reset.log; \
 	    echo "0 passed, 1 failed"; exit 1; \
 	fi
+
+# Revision B0 bench with the step-priority checker bound into the design. The checker
+# (tb/rqc_aging_check.sv of the B0 tree) reaches inside the design, which the sign-off bench
+# must not do, so only this check compiles it. Every bench run must pass, and the checker must
+# have seen a set flop in some run.
+B0_AGING_DIR ?= build/b0_aging/check
+B0_AGING_LIST = $(PYTHON) -B -c "import json, sys; d = json.load(open(sys.argv[1])); \
+    print(' '.join(d['files'] + d['bench']['files'])) if sys.argv[2] == 'files' else [print(a) for a in d['bench']['plusargs']]"
+
+define b0_aging_runs
+	@mkdir -p $(2); rm -f $(2)/*.log; start=$$(date +%s); failed=0; runs=0; flagged=0; \
+	files="$$($(B0_AGING_LIST) $(1)/design.json files)" && $(B0_AGING_LIST) $(1)/design.json runs > $(2)/runs.txt || exit 1; \
+	[ -s $(2)/runs.txt ] && [ -f $(1)/tb/rqc_aging_check.sv ] || { echo "b0-aging-check: no runs or no checker in $(1)"; exit 1; }; \
+	while read -r args; do \
+	    name=$$(echo "$$args" | tr -d '+' | tr ' =' '__'); runs=$$((runs + 1)); status=0; \
+	    $(SIM_RUN) --cache $(2)/cache $$files $(1)/$(MACRO_MODEL) $(1)/tb/models/icg_cell.sv $(1)/tb/rqc_aging_check.sv \
+	        --top rqc_tb $$args > $(2)/$$name.log 2>&1 || status=$$?; \
+	    set_cycles=$$(sed -n 's/.*step-priority flops set in \([0-9]*\) bank cycles.*/\1/p' $(2)/$$name.log | tail -n 1); \
+	    flagged=$$((flagged + $${set_cycles:-0})); \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2)/$$name.log && ! grep -q 'BENCH FAIL' $(2)/$$name.log; then \
+	        echo "$$args: pass, flops set in $${set_cycles:-no} bank cycles"; \
+	    else \
+	        echo "$$args: FAILED (exit $$status)"; grep -m 3 -E 'step aging:|ERROR|error' $(2)/$$name.log; failed=$$((failed + 1)); \
+	    fi; \
+	done < $(2)/runs.txt; \
+	if [ $$flagged -eq 0 ]; then echo "b0-aging-check: the checker saw no set flop, so it did not run"; failed=$$((failed + 1)); fi; \
+	echo "b0-aging-check: $$((runs - failed)) of $$runs runs passed on $(1) in $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: b0-aging-check test-b0-aging-check
+b0-aging-check: b0-tree
+	$(call b0_aging_runs,$(B0_SRC),$(B0_AGING_DIR))
+
+# The B0 tree with the aging flop of the first B0 layout, which has no kept term, must fail:
+# there a step can lose its bank to an update twice
+B0_AGING_FIRST = build/b0_aging/first_layout
+test-b0-aging-check:
+	@$(PYTHON) scripts/b0_tree.py $(B0_AGING_FIRST)/src > /dev/null || exit 1; \
+	perl -0pi -e 's/step_priority_q <= \(step_present & bank_update\)\s*\|[^;]*;/step_priority_q <= step_present & bank_update;/' \
+	    $(B0_AGING_FIRST)/src/rtl/rqc_tag.sv; \
+	grep -q 'step_priority_q <= step_present & bank_update;' $(B0_AGING_FIRST)/src/rtl/rqc_tag.sv || \
+	    { echo "test-b0-aging-check: the kept term was not found in rqc_tag.sv"; exit 1; }; \
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory b0-aging-first > $(B0_AGING_FIRST).log 2>&1; then \
+	    echo "first_layout: the aging check passed the aging flop without its kept term"; echo "0 passed, 1 failed"; exit 1; \
+	elif grep -q 'lost its bank to an update a second time' $(B0_AGING_FIRST).log; then \
+	    echo "first_layout: failed as expected: $$(grep -m1 'lost its bank to an update a second time' $(B0_AGING_FIRST).log)"; \
+	    echo "1 passed, 0 failed"; \
+	else \
+	    echo "first_layout: the aging check failed without the expected message"; tail -n 5 $(B0_AGING_FIRST).log; \
+	    echo "0 passed, 1 failed"; exit 1; \
+	fi
+
+.PHONY: b0-aging-first
+b0-aging-first:
+	$(call b0_aging_runs,$(B0_AGING_FIRST)/src,$(B0_AGING_FIRST)/check)
