@@ -248,6 +248,8 @@ b0-checks:
 	$(MAKE) --no-print-directory gds-compare || status=1; \
 	$(MAKE) --no-print-directory test-gds-compare || status=1; \
 	$(MAKE) --no-print-directory b0-spares || status=1; \
+	$(MAKE) --no-print-directory b0-aging-check || status=1; \
+	$(MAKE) --no-print-directory test-b0-aging-check || status=1; \
 	exit $$status
 
 # The clock gate copies of a routed netlist merged back into their gates, for the logic proof

@@ -56,6 +56,7 @@ job scan-sim-case 2 place scan-sim-case "make $after_place test-scan-sim SIM_THR
 job equivalence-case 4 place equivalence-case "make $after_place test-equivalence"
 job merge-copies-case 1 - merge-copies-case "make test-merge-gate-copies"
 job ladder-names-case 1 - ladder-names-case "make test-ladder-names"
+job b0-aging 2 - b0-aging "make b0-aging-check test-b0-aging-check SIM_THREADS=2"
 
 declare -A state pid_of
 for name in "${names[@]}"; do
