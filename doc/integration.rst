@@ -287,8 +287,10 @@ files on every other layer, and every compared layer must come out empty.
 
 B0 changes the logic in two places, and nothing at the ports:
 
-* A step that lost its bank to an update in one cycle wins it in the next, by
-  one aging flop for each bank (``u_tag.step_priority_q``).
+* A step that lost its bank to an update in one cycle wins it in the next
+  cycle in which it can have the bank, by one aging flop for each bank
+  (``u_tag.step_priority_q``), which is kept through the bank's reserved write
+  slots.
 * ``EVICT_HIT``, bit 1 of STATUS, is set when a step names a handle whose
   context is being evicted, and cleared by writing a one. In A0 it reads zero
   (``u_tag.evict_hit_q``).
