@@ -122,6 +122,7 @@ define b0_aging_runs
 	    flagged=$$((flagged + $${set_cycles:-0})); \
 	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2)/$$name.log && ! grep -q 'BENCH FAIL' $(2)/$$name.log; then \
 	        echo "$$args: pass, flops set in $${set_cycles:-no} bank cycles"; \
+	        sed -n 's/^rqc_aging_check: /    /p' $(2)/$$name.log; \
 	    else \
 	        echo "$$args: FAILED (exit $$status)"; grep -m 3 -E 'step aging:|ERROR|error' $(2)/$$name.log; failed=$$((failed + 1)); \
 	    fi; \
