@@ -486,8 +486,13 @@ checker that was written for B0-1.
      - low
      - Open. Each replay for the bank can cost a waiting step one more cycle
        lost to an update, and replays of one handle are few, so the wait stays
-       bounded. A flag for each source would need a second flop a bank. The
-       cost in latency was not measured.
+       bounded. A flag for each source would need a second flop a bank. In
+       the twelve runs of ``make b0-aging-check`` on the B0 RTL, 1,934 steps
+       in S0 lost their bank to an update; 124 of them waited while a replay
+       for the same bank took the flop, and these lost 26 more cycles to
+       updates in all, at most 4 in one wait (``test=reset_apb``; 2 in
+       ``test=workload``). No step lost twice without such a replay.
      - the step-priority checker of ``make b0-aging-check`` counts these
        hand-overs and lets them pass (17 to 49 a run in the workload, random
-       and reset runs)
+       and reset runs), and reports at the end of each run the losses after
+       the first that they cost
