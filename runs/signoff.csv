@@ -18,8 +18,10 @@ rqc,synth_cells,48102
 rqc,timed_endpoints,77976
 rqc,wire_length_um,883182
 rqc_b0,bench_aging_hit_latency_cycles,6
+rqc_b0,bench_aging_slot_latency_cycles,7
+rqc_b0,bench_aging_slot_more_latency_cycles,8
 rqc_b0,bench_aging_update_rate_pct,59
-rqc_b0,bench_cycles,10380
+rqc_b0,bench_cycles,10390
 rqc_b0,bench_evict_rate_pct,50
 rqc_b0,bench_hit_latency_cycles,5
 rqc_b0,bench_step_rate_pct,100
@@ -29,11 +31,11 @@ rqc_b0,core_area_um2,39515.1
 rqc_b0,die_area_um2,41255.8
 rqc_b0,excepted_endpoints,3726
 rqc_b0,exceptions,20
-rqc_b0,hold_slack_ns,0.013014
+rqc_b0,hold_slack_ns,0.013113
 rqc_b0,max_delays_ns,6
 rqc_b0,period_ns,1
-rqc_b0,power_mw,94.7769
-rqc_b0,setup_slack_ns,0.035617
-rqc_b0,synth_cells,47665
+rqc_b0,power_mw,94.685
+rqc_b0,setup_slack_ns,0.033896
+rqc_b0,synth_cells,48077
 rqc_b0,timed_endpoints,77986
-rqc_b0,wire_length_um,883753
+rqc_b0,wire_length_um,884539
