@@ -149,7 +149,7 @@ at that arrival. The timing models carry the insertion delay of each clock
 as clock tree path arcs, and the hand-off constraints state the mean arrival
 at their corner in their header. Sign-off holds the clock of every register
 behind a port within 50 ps of the mean, and run 12 measured 18.2 ps at SS
-(A0; 18.3 ps in B0).
+in A0 (run 14 the same in B0).
 
 Resets
 ======
@@ -250,8 +250,8 @@ The block's share of the static IR-drop budget is 2% of the supply on each
 rail, counted from its M9 pins to its cells at the workload's power with
 6 mW for each SRAM macro. Sign-off feeds each rail over all of its M9 pins, so
 the chip's grid must hold the drop up to those pins within the rest of the
-chip's budget. Run 12 measured 0.71% inside the block, at 95.8 mW (A0) and
-94.8 mW (B0).
+chip's budget. Runs 12 (A0) and 14 (B0) measured 0.71% inside the block, at
+95.8 mW and 94.7 mW.
 
 Scan
 ====
@@ -274,8 +274,9 @@ chain         ports                      clock        length in run 09
 ``scan_en`` selects the scan input of every flop and forces every clock gate
 open, so shift reaches every register. It is low in functional mode. The
 kit's scan flop has only an inverted output, so the data inverts at every
-flop. The tester shifts at 10 ns on both clocks. In run 12 the scan shift
-simulation of the final netlists of both revisions passed every chain.
+flop. The tester shifts at 10 ns on both clocks. The scan shift simulation
+of the final netlists passed every chain, in run 12 for A0 and in run 14 for
+B0.
 
 Revisions A0 and B0
 ===================

@@ -46,3 +46,8 @@ corners; on run 11's B0 it passed frozen, equiv and slack. In every setting
 tried (plain, with both resets held, with either synthesis as hints), the
 equivalence checker's own proof of the B0 layout against the B0 RTL ended
 without an answer.
+
+Run 14 (``14-b0-aging-hold.rst``) adds the kept term of the step-priority flag
+(review finding B0-1) to the same script on the same A0 layout: 31 spare gates
+in all, 89 nets rerouted, no cell added, removed, moved or resized, and the
+flag's set path at +4.7 ps by the flow and +33.9 ps by the sign-off command.
