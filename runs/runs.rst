@@ -23,6 +23,7 @@ run  stage reached   WAYS     WNS        TNS       hold WNS   overflow  DRC  cel
 12   sign-off (7)    3        +35.7 (6)  0         +13.0 (6)  270 (1)   0    10,671
 13   release (8)     3        +35.7 (6)  0         +13.0 (6)  270 (1)   0    10,671
 14   sign-off (9)    3        +33.9 (6)  0         +13.1 (6)  270 (1)   0    10,671
+15   release (10)    3        +35.7 (6)  0         +13.0 (6)  270 (1)   0    10,671
 ===  ==============  =======  =========  ========  =========  ========  ===  =============
 
 (1) gcell edges over the router's derated capacity (25% below the real one);
@@ -34,7 +35,8 @@ sign-off command. (7) A0 and B0, whole runs with the record renewed; the
 figures are A0's, and B0's are in its record. (8) ``--release`` on A0 and
 B0, on run 12's build. (9) B0 alone, with the kept term on its
 step-priority flag, from a clean checkout; the figures are B0's, and A0's are
-run 12's.
+run 12's. (10) ``--release`` on A0 and B0, on run 14's build; the figures are
+A0's, and B0's equal run 14's.
 
 Runs 02 to 04 still carried the combinational APB read path, which set their
 WNS; the ``clk`` domain met by +75 ps and more.
