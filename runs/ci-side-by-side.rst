@@ -47,3 +47,11 @@ the other checks, and ended ``8 passed, 1 failed`` with exit status 2 from make.
 The final script ran once more in a fresh clone of commit 78e1c44 with an empty
 HOME and ``CI_CORES=8``, beside run 11's two sign-off runs (load about 18 to
 20): ``10 passed, 0 failed`` in 2,758 s; the early run took 1,588 s of it after placement.
+
+On the machine of runs 14 and 15 (15 cores, 47 GB), ``.ci/run`` ran in a
+fresh clone of commit 26035ae with an empty HOME and no other load, the
+package installation included: ``13 passed, 0 failed`` in 9 minutes 15 s of
+wall time. The early run took 522 s of it, its constraint audit most of that,
+and the function checks 251 s. This is the first full CI run under the aim of
+20 minutes; the earlier figures of this record come from another machine,
+and a CI machine as slow as that one would again take about 25 minutes.
