@@ -62,7 +62,8 @@ passes and left none; no net has an antenna violation. The sign-off command
 counts 139 rerouted nets: a comparison of the DEF files that its frozen check
 wrote (run after this record's run, outside the flow) finds 31 new nets and
 58 whose connections changed, which are the ECO's 89, and 50 nets with the
-same connections whose wires the router moved, all on M2 to M7.
+same connections whose wires the router moved; the frozen check found no
+change on the base layers, V7, M8, V8 or M9.
 
 Worst paths by mode and corner
 ==============================
