@@ -158,3 +158,68 @@ test-b0-aging-check:
 .PHONY: b0-aging-first
 b0-aging-first:
 	$(call b0_aging_runs,$(B0_AGING_FIRST)/src,$(B0_AGING_FIRST)/check)
+
+# The A0 and B0 benches with the fill-target checker bound into rqc_tag (tests/cases/mutants): the
+# assumption under which check_plru_reset.sh proves mutant 13 unable to change an output.
+# Every run must pass without a checker error, and the checker must have seen fills.
+FILL_CHECK_DIR ?= build/fill_check
+FILL_CHECKER = tests/cases/mutants/rqc_fill_target_check.sv
+FILL_CHECK_LIST = $(PYTHON) -B -c "import json, sys; d = json.load(open(sys.argv[2])); \
+    swap = lambda f: f if sys.argv[3] == '-' else f.replace('rtl/', sys.argv[3] + '/', 1); \
+    print(' '.join([swap(f) for f in d['files']] + d['bench']['files'])) if sys.argv[1] == 'files' \
+    else [print(a) for a in d['bench']['plusargs']]"
+
+define fill_target_runs
+	@mkdir -p $(2); rm -f $(2)/*.log; start=$$(date +%s); failed=0; runs=0; fills=0; \
+	files="$$($(FILL_CHECK_LIST) files $(3) $(1))" && $(FILL_CHECK_LIST) runs $(3) $(1) > $(2)/runs.txt || exit 1; \
+	[ -s $(2)/runs.txt ] && [ -f $(FILL_CHECKER) ] || { echo "check-fill-target: no runs or no checker"; exit 1; }; \
+	while read -r args; do \
+	    name=$$(echo "$$args" | tr -d '+' | tr ' =' '__'); runs=$$((runs + 1)); status=0; \
+	    $(SIM_RUN) --cache $(2)/cache $$files $(MACRO_MODEL) tb/models/icg_cell.sv $(FILL_CHECKER) \
+	        --top rqc_tb $$args > $(2)/$$name.log 2>&1 || status=$$?; \
+	    report=$$(grep -m1 '^rqc_fill_target_check: [0-9]* fills checked' $(2)/$$name.log); \
+	    seen=$$(echo "$$report" | sed -n 's/^rqc_fill_target_check: \([0-9]*\) fills.*/\1/p'); \
+	    fills=$$((fills + $${seen:-0})); \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2)/$$name.log && echo "$$report" | grep -q ', 0 wrote'; then \
+	        echo "$$args: pass, $${seen:-no} fills checked"; \
+	    else \
+	        echo "$$args: FAILED (exit $$status)"; grep -m 3 -E 'rqc_fill_target_check|ERROR|error' $(2)/$$name.log; failed=$$((failed + 1)); \
+	    fi; \
+	done < $(2)/runs.txt; \
+	if [ $$fills -eq 0 ]; then echo "check-fill-target: the checker saw no fill, so it did not run"; failed=$$((failed + 1)); fi; \
+	echo "check-fill-target: $$((runs - failed)) of $$runs runs passed on $(3)$(if $(filter-out -,$(1)), with $(1)) in $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: check-fill-target test-check-fill-target fill-target-broken
+check-fill-target: b0-tree
+	@status=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory fill-target-a0 || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory fill-target-b0 || status=1; \
+	exit $$status
+
+.PHONY: fill-target-a0 fill-target-b0
+fill-target-a0:
+	$(call fill_target_runs,-,$(FILL_CHECK_DIR)/a0,design.json)
+
+fill-target-b0:
+	$(call fill_target_runs,-,$(FILL_CHECK_DIR)/b0,$(B0_SRC)/design.json)
+
+# A copy of the RTL whose misses leave their way free must fail the checker with its message
+FILL_BROKEN = $(FILL_CHECK_DIR)/broken
+test-check-fill-target:
+	@rm -rf $(FILL_BROKEN)/rtl; mkdir -p $(FILL_BROKEN); cp -r rtl $(FILL_BROKEN)/rtl; \
+	sed -i 's/val_filling\[b\] = alloc_fill;/val_filling[b] = 1'"'"'b0;/' $(FILL_BROKEN)/rtl/rqc_tag.sv; \
+	if cmp -s rtl/rqc_tag.sv $(FILL_BROKEN)/rtl/rqc_tag.sv; then \
+	    echo "test-check-fill-target: the fault found nothing to change"; echo "0 passed, 1 failed"; exit 1; fi; \
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory fill-target-broken > $(FILL_BROKEN).log 2>&1; then \
+	    echo "broken: the fill-target check passed misses that leave their way free"; echo "0 passed, 1 failed"; exit 1; \
+	elif grep -q 'which is not one filling way' $(FILL_BROKEN).log; then \
+	    echo "broken: failed as expected: $$(grep -m1 'which is not one filling way' $(FILL_BROKEN).log)"; echo "1 passed, 0 failed"; \
+	else \
+	    echo "broken: the fill-target check failed without the expected message"; tail -n 5 $(FILL_BROKEN).log; \
+	    echo "0 passed, 1 failed"; exit 1; \
+	fi
+
+fill-target-broken:
+	$(call fill_target_runs,$(FILL_BROKEN)/rtl,$(FILL_BROKEN)/check,design.json)
