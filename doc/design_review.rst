@@ -303,8 +303,16 @@ mutant   change                                      outcome      evidence
 The checker of the proofs is seen to fail on mutant 3, which it finds not
 equivalent at the stack macro's ``wd_in[48]``. Mutant 13 (the reset write of
 one set's pseudo-LRU bits sent to another bank) was set aside in run 09 and
-survives in later draws. It is believed equivalent, since a set's pseudo-LRU
-bits are rewritten before any eviction reads them, but that is not proved.
+survives in later draws, among them run 14 on the B0 RTL. A set's bits are
+read for a victim only when every way of the set is in use, and every way is
+touched when a step takes it, so both bits are rewritten before they are read.
+``tests/cases/mutants/check_plru_reset.sh`` proves this by k-induction on
+``rqc_tag`` of A0 and of B0, assuming that a fill writes a way that is
+filling; ``make check-fill-target`` asserts that assumption in the bench runs
+of both revisions, and the script and the assertion are each seen to fail on a
+planted fault (``tests/cases/mutants/README.rst``, section Mutant 013). The
+mutant is therefore unable to change an output as far as that assumption
+holds, which simulation checks and no proof does.
 
 Review of revision B0
 =====================

@@ -57,6 +57,8 @@ job equivalence-case 4 place equivalence-case "make $after_place test-equivalenc
 job merge-copies-case 1 - merge-copies-case "make test-merge-gate-copies"
 job ladder-names-case 1 - ladder-names-case "make test-ladder-names"
 job b0-aging 2 - b0-aging "make b0-aging-check test-b0-aging-check SIM_THREADS=2"
+# After b0-aging, since both write the B0 source tree
+job fill-target 2 b0-aging fill-target "make check-fill-target test-check-fill-target SIM_THREADS=2"
 
 declare -A state pid_of
 for name in "${names[@]}"; do

@@ -1,5 +1,5 @@
 // Bound into rqc_evict_fill: while the replay register is valid, its bank and set
-// selects have at most one bit set
+// selects have at most one bit set, and every way's copy of the set select is the same
 
 module rqc_replay_select_props #(
     parameter int WAYS = 3
@@ -21,6 +21,7 @@ module rqc_replay_select_props #(
         if (reset_seen && replay_valid_q) begin
             assert ((replay_bank_oh & (replay_bank_oh - 4'd1)) == 4'd0);
             for (int w = 0; w < WAYS; w++) assert ((replay_set_oh[w] & (replay_set_oh[w] - 16'd1)) == 16'd0);
+            for (int w = 1; w < WAYS; w++) assert (replay_set_oh[w] == replay_set_oh[0]);
         end
     end
 

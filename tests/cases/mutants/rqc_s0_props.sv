@@ -1,5 +1,5 @@
 // Bound into rqc_step_fe: while S0 is valid, its bank and set selects have at most one
-// bit set
+// bit set, and every way's copy of the set select is the same
 
 module rqc_s0_select_props #(
     parameter int WAYS = 3
@@ -21,6 +21,7 @@ module rqc_s0_select_props #(
         if (reset_seen && s0_valid) begin
             assert ((s0_bank_oh & (s0_bank_oh - 4'd1)) == 4'd0);
             for (int w = 0; w < WAYS; w++) assert ((s0_set_oh[w] & (s0_set_oh[w] - 16'd1)) == 16'd0);
+            for (int w = 1; w < WAYS; w++) assert (s0_set_oh[w] == s0_set_oh[0]);
         end
     end
 
