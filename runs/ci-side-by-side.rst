@@ -55,3 +55,6 @@ wall time. The early run took 522 s of it, its constraint audit most of that,
 and the function checks 251 s. This is the first full CI run under the aim of
 20 minutes; the earlier figures of this record come from another machine,
 and a CI machine as slow as that one would again take about 25 minutes.
+
+With the fill-target job added, a fresh clone of commit 65e3927 gave ``14
+passed, 0 failed`` in 9 minutes 10 s on the same machine, in the same way.
