@@ -41,12 +41,12 @@ set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 # reset acts within two cycles of its clock.
 
 # rst_n is asynchronous to both clocks; bound its wires to the first synchronizer stages
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to either clock, and the synchronizers absorb any arrival
 set_false_path -hold -from [get_ports rst_n]
 
 # apb_rst_n is asynchronous to apb_clk; bound its wire to the first synchronizer stage
-set_max_delay 1000 -ignore_clock_latency -from [get_ports apb_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports apb_rst_n]
 # apb_rst_n has no hold relation to apb_clk, and the synchronizer absorbs any arrival
 set_false_path -hold -from [get_ports apb_rst_n]
 
@@ -60,9 +60,9 @@ set_false_path -hold -from [get_ports apb_rst_n]
 # sampled, and keeps the request, acknowledge and data wires short and alike.
 
 # Core-to-APB crossings are handshaked; bound them to one core clock period
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 # APB-to-core crossings are handshaked; bound them to one core clock period
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 # Hold has no meaning between asynchronous clocks; the bound above stays
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 # Hold has no meaning between asynchronous clocks; the bound above stays
@@ -77,6 +77,6 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 # and scan_out shows the last register of a chain, which nothing outside reads.
 
 # Scan inputs have no budget; bound the wire to the first register of each chain
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
 # Scan outputs have no budget; bound the wire from the last register of each chain
-set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]

@@ -1,7 +1,12 @@
 # rqc functional mode (times in ps, loads in fF)
 
+# The core clock period; a speed grade sets it before sourcing this file
+if {![info exists core_period]} {
+    set core_period 1000
+}
+
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
 # Scan enable is held low by the test controller outside shift, so every scan
