@@ -68,6 +68,8 @@ FORCE:
 # working folder, so it runs in a folder that links both.
 B0_SRC ?= build/b0/src
 B0_SYNTH_DIR ?= build/b0/synth
+# The functional constraints that synthesis reads; a speed grade names its own
+B0_SYNTH_SDC ?= constraints/func.sdc
 
 .PHONY: synth-b0 equivalence-b0-synth
 
@@ -77,7 +79,7 @@ $(B0_SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@ls $(B0_SRC)/rtl/*.sv > /dev/null 2>&1 || { echo "synth-b0: no RTL in $(B0_SRC)/rtl" >&2; exit 1; }
 	@{ echo "WAYS=$(WAYS)"; echo $(SYNTH_LIBS); $(SYNTH) --version; \
-	    cd $(B0_SRC) && sha256sum rtl/*.sv; cd $(CURDIR) && sha256sum constraints/*.sdc tools/synth.tcl; } > $@.new
+	    cd $(B0_SRC) && sha256sum rtl/*.sv; cd $(CURDIR) && echo "SDC=$(B0_SYNTH_SDC)" && sha256sum constraints/*.sdc constraints/*/*.sdc tools/synth.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(B0_SYNTH_DIR)/rqc.v: $(B0_SYNTH_DIR)/inputs.sha256
@@ -86,7 +88,7 @@ $(B0_SYNTH_DIR)/rqc.v: $(B0_SYNTH_DIR)/inputs.sha256
 	@ln -s $(abspath $(B0_SRC)/rtl) $(B0_SYNTH_DIR)/work/rtl
 	@ln -s $(CURDIR)/constraints $(B0_SYNTH_DIR)/work/constraints
 	@echo "synth-b0: WAYS=$(WAYS), RTL from $(B0_SRC)/rtl, log in $(B0_SYNTH_DIR)/synth.log"
-	@cd $(B0_SYNTH_DIR)/work && SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(CURDIR)/tools/synth.tcl $(WAYS) \
+	@cd $(B0_SYNTH_DIR)/work && SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(B0_SYNTH_SDC) $(SYNTH) $(CURDIR)/tools/synth.tcl $(WAYS) \
 	    $(abspath $(B0_SYNTH_DIR)) $(SYNTH_LIBS) > $(abspath $(B0_SYNTH_DIR))/synth.log 2>&1 \
 	    || { tail -n 40 $(abspath $(B0_SYNTH_DIR))/synth.log; exit 1; }
 	@grep -E '^(Warning|ERROR)|FLOW-04[0-6]' $(B0_SYNTH_DIR)/synth.log || true
@@ -183,3 +185,19 @@ test-ladder-names:
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The 1.125 GHz speed grade (grade/fast.mk): its placed and final netlists against its own
+# RTL, with its own synthesis as hints. The targets read what the grade's flow built and
+# build nothing, so that they can run beside the grade's sign-off run.
+FAST_EQCHECK_RUN = EQCHECK_RTL_DIR=$(FAST_SRC)/rtl $(EQCHECK_RUN)
+
+.PHONY: fast-equivalence-place fast-equivalence
+fast-equivalence-place:
+	@$(FAST_EQCHECK_RUN) $(FAST_PNR_DIR)/3_place.v $(FAST_SYNTH_DIR)/stages $(WAYS) build/eqcheck/fast_place -- $(SYNTH_LIBS)
+
+fast-equivalence:
+	@mkdir -p build/eqcheck
+	@$(PYTHON) scripts/merge_gate_copies.py $(FAST_PNR_DIR)/6_final.v build/eqcheck/fast_final.merged.v $(MERGE_LIB_ARGS) \
+	    > build/eqcheck/fast_final.merge.log || { cat build/eqcheck/fast_final.merge.log; exit 1; }
+	@tail -n 1 build/eqcheck/fast_final.merge.log
+	@$(FAST_EQCHECK_RUN) build/eqcheck/fast_final.merged.v $(FAST_SYNTH_DIR)/stages $(WAYS) build/eqcheck/fast_final -- $(SYNTH_LIBS)

@@ -43,7 +43,14 @@ set_design_rules -same_polarity
 
 # Design
 read_rtl -top rqc -parameter WAYS=$ways [lsort [glob rtl/*.sv]]
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# The functional constraints: the 1.0 GHz grade's unless SYNTH_SDC names a speed grade's
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    set sdc_file $::env(SYNTH_SDC)
+} else {
+    set sdc_file constraints/func.sdc
+}
+# A speed grade's file sources the 1.0 GHz grade's from the folder above it
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc_file
 
 # Clock gates
 #
