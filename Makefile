@@ -4,21 +4,25 @@ include tools/tools.mk
 include tools/synth.mk
 include tools/sim.mk
 include eco/b0.mk
+include grade/fast.mk
 
 PNR_DIR = build/pnr
+# The netlist's make target, and a file of settings that a speed grade sets over the flow's
+NETLIST_TARGET = synth
+GRADE_SETTINGS =
 PYTHON ?= python3
 PNR_REPORTS = $(PNR_DIR)/reports
 NETLIST = build/synth/rqc.v
 FUNC_SDC = constraints/func.sdc
-SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+SDC_FILES = $(sort $(wildcard constraints/*.sdc) $(wildcard $(dir $(FUNC_SDC))*.sdc))
 
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) \
-    PNR_THREADS=$(PNR_THREADS) NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC)
+    PNR_THREADS=$(PNR_THREADS) NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) GRADE_SETTINGS=$(GRADE_SETTINGS)
 
-FLOW_COMMON = flow/settings.tcl flow/setup.tcl flow/checks.tcl $(SDC_FILES)
+FLOW_COMMON = flow/settings.tcl $(GRADE_SETTINGS) flow/setup.tcl flow/checks.tcl flow/path_classes.tcl $(SDC_FILES)
 FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/spares.tcl $(NETLIST)
 PDN_INPUTS = $(FLOW_COMMON) flow/pdn.tcl $(PNR_DIR)/1_floorplan.key
-PLACE_INPUTS = $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl $(PNR_DIR)/2_pdn.key
+PLACE_INPUTS = $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/vt_plan.tcl $(PNR_DIR)/2_pdn.key
 
 # A stage runs again when the hash of its inputs differs from the one its last good run
 # stored. Dates are not used, since a fresh checkout dates every file anew. Each stage's
@@ -56,7 +60,7 @@ ci:
 
 .PHONY: floorplan pdn place check-floorplan picture ci-flow test-flow-checks test-check-floorplan
 
-floorplan: synth
+floorplan: $(NETLIST_TARGET)
 	$(call run_stage,1_floorplan,$(FLOORPLAN_INPUTS),flow/floorplan.tcl)
 
 pdn: floorplan
@@ -118,6 +122,7 @@ ECO_INPUTS = $(BACKEND_COMMON) flow/eco.tcl $(PNR_DIR)/5_route.key
 FINAL_INPUTS = $(BACKEND_COMMON) flow/finish.tcl $(PNR_DIR)/5_eco.key
 GDS_INPUTS = flow/merge_gds.py flow/layout_picture.py $(PNR_DIR)/6_final.key
 VIEWS_DIR = build/views
+LAYOUT_PICTURE = doc/images/rqc_layout.png
 VIEWS_INPUTS = $(BACKEND_COMMON) flow/views.tcl $(PNR_DIR)/6_final.key
 SIGNOFF_CONFIG = signoff/rqc.toml
 SIGNOFF_OUT = build/signoff/rqc
@@ -168,13 +173,14 @@ $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: final ;
 gds: final
 	$(call run_step,6_gds,$(GDS_INPUTS),$(PNR_DIR)/6_final.gds,$(KLAYOUT_RUN) -r flow/merge_gds.py \
 	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd def_file=$(PNR_DIR)/6_final.def -rd gds=$(PNR_DIR)/6_final.gds)
-	$(call run_step,6_picture,$(GDS_INPUTS),doc/images/rqc_layout.png,$(KLAYOUT_RUN) -r flow/layout_picture.py \
-	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd def_file=$(PNR_DIR)/6_final.def -rd png=doc/images/rqc_layout.png)
-	@ls -l $(PNR_DIR)/6_final.gds doc/images/rqc_layout.png
+	$(call run_step,6_picture,$(GDS_INPUTS),$(LAYOUT_PICTURE),$(KLAYOUT_RUN) -r flow/layout_picture.py \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd def_file=$(PNR_DIR)/6_final.def -rd png=$(LAYOUT_PICTURE))
+	@ls -l $(PNR_DIR)/6_final.gds $(LAYOUT_PICTURE)
 
 # Timing views are written one corner a session, since a session with several corners
 # gives every view the slow corner's clock-to-output
-VIEWS_RUN = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DATABASE=$(PNR_DIR)/6_final.odb VIEWS_TARGET=views \
+VIEWS_TARGET = views
+VIEWS_RUN = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DATABASE=$(PNR_DIR)/6_final.odb VIEWS_TARGET=$(VIEWS_TARGET) \
     $(PNR_RUN) flow/views.tcl
 
 views: gds
@@ -193,14 +199,15 @@ views-commit: views
 	@mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
-# The whole sign-off of both revisions, then the project's own checks: scan shift and reset
-# simulations, targets, the base-layer comparison of the two GDS files, the equivalence
-# proofs of both final netlists and the spare list. The own checks and the proofs run beside
-# the A0 sign-off run, and the B0 run follows it: each sign-off run holds 11 to 13 GB in its
-# main process alone, and two side by side with the checks ran the machine out of memory
-# (runs 10, 11 and 12). Every part runs, and the target fails if any of them failed. The B0
-# run reads the B0 synthesis netlist (files.synth), so that is built first.
-signoff: gds views b0-gds b0-views b0-synth
+# The whole sign-off of both revisions and of the 1.125 GHz speed grade, with the project's
+# own checks of each: scan shift and reset simulations, targets, the base-layer comparison of
+# the A0 and B0 GDS files, the equivalence proofs of the three final netlists and the spare
+# list. The A0 checks and proofs run beside the A0 sign-off run, the grade's beside the B0
+# run, and the grade's run follows: each sign-off run holds 11 to 13 GB in its main process
+# alone, and two side by side with the checks ran the machine out of memory (runs 10, 11
+# and 12). Every part runs, and the target fails if any of them failed. The B0 and grade
+# runs read their synthesis netlists (files.synth), so those are built first.
+signoff: gds views b0-gds b0-views b0-synth fast-gds fast-views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    > $(PNR_DIR)/signoff.log 2>&1 & a0=$$!; \
@@ -212,9 +219,19 @@ signoff: gds views b0-gds b0-views b0-synth
 	wait $$a0 || status=1; \
 	echo "rqc:"; grep -E '^(FAIL|ERROR|SIGNOFF)|^ +(fail|error) ' $(PNR_DIR)/signoff.log; \
 	$(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_CORES) --out $(B0_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
-	    > $(B0_LAYOUT_DIR)/signoff.log 2>&1 || status=1; \
+	    > $(B0_LAYOUT_DIR)/signoff.log 2>&1 & b0=$$!; \
+	$(MAKE) --no-print-directory fast-equivalence > $(FAST_PNR_DIR)/equivalence.log 2>&1 \
+	    || { status=1; echo "fast-equivalence: FAILED"; }; \
+	grep -E ': exit [0-9]+ after|copies merged' $(FAST_PNR_DIR)/equivalence.log; \
+	$(MAKE) --no-print-directory fast-checks || status=1; \
+	wait $$b0 || status=1; \
 	echo "rqc_b0:"; grep -E '^(FAIL|ERROR|SIGNOFF)|^ +(fail|error) ' $(B0_LAYOUT_DIR)/signoff.log; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see $(PNR_DIR)/signoff.log, $(B0_LAYOUT_DIR)/signoff.log"; fi; \
+	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) --out $(FAST_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	    > $(FAST_PNR_DIR)/signoff.log 2>&1 || status=1; \
+	echo "rqc_fast:"; grep -E '^(FAIL|ERROR|SIGNOFF)|^ +(fail|error) ' $(FAST_PNR_DIR)/signoff.log; \
+	if [ $$status -ne 0 ]; then \
+	    echo "signoff: FAILED, see $(PNR_DIR)/signoff.log, $(B0_LAYOUT_DIR)/signoff.log, $(FAST_PNR_DIR)/signoff.log"; \
+	fi; \
 	exit $$status
 
 # The B0 half alone: its sign-off run and the checks that concern it

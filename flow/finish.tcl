@@ -3,6 +3,7 @@
 set stage_input $::env(RESULTS_DIR)/5_eco.odb
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] .. scripts clock_report.tcl]
+source [file join [file dirname [info script]] path_classes.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -31,6 +32,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 write_clock_report $reports/6_final_clock.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew capacitance fanout} -digits 1 > $reports/6_final_paths.rpt
+write_path_classes $reports/6_final_classes.rpt "final" 100
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew capacitance fanout} -digits 1 > $reports/6_final_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_drv.rpt

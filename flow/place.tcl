@@ -4,6 +4,8 @@ set stage_input $::env(RESULTS_DIR)/2_pdn.odb
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] path_classes.tcl]
+source [file join [file dirname [info script]] vt_plan.tcl]
 
 set block [ord::get_db_block]
 
@@ -30,9 +32,19 @@ global_connect
 global_placement -incremental -density 0.6
 detailed_placement
 
-# Design rules and setup at the slow corner
+# The port cones' flavour, where the grade sets one
+set port_cone_swapped 0
+if {$port_cone_flavour ne ""} {
+    set port_cone_swapped [swap_flavour [port_cone_cells $port_cone_ports $port_cone_directions] \
+        $port_cone_flavour]
+    puts "port cones: $port_cone_swapped cells to $port_cone_flavour"
+}
+
+# Design rules and setup at the slow corner. The paths are grouped by loop before and
+# after the setup repair (reports only).
 estimate_parasitics -placement
 repair_design
+write_path_classes $reports/3_place_classes_unrepaired.rpt "placement before setup repair" 100
 repair_timing -setup
 detailed_placement
 global_connect
@@ -47,6 +59,7 @@ check_supplies
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew capacitance fanout} -digits 1 > $reports/3_place_paths.rpt
+write_path_classes $reports/3_place_classes.rpt "placement" 100
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_drv.rpt
 
 set core [$block getCoreArea]
@@ -81,6 +94,7 @@ foreach line [list \
     [format "cells_lvt %d" [dict get $counts L]] \
     [format "cells_slvt %d" [dict get $counts SL]] \
     [format "slvt_pct %.1f" [expr {100.0 * [dict get $counts SL] / $cells}]] \
+    [format "port_cone_swapped %d" $port_cone_swapped] \
     [format "spare_reach_um %.1f" [spare_reach]]] {
     puts $line
     puts $file $line

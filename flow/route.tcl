@@ -3,6 +3,7 @@
 set stage_input $::env(RESULTS_DIR)/4_cts.odb
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] .. scripts clock_report.tcl]
+source [file join [file dirname [info script]] path_classes.tcl]
 
 set block [ord::get_db_block]
 
@@ -78,6 +79,7 @@ close $file
 write_clock_report $reports/5_route_clock.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew capacitance fanout} -digits 1 > $reports/5_route_paths.rpt
+write_path_classes $reports/5_route_classes.rpt "detailed route" 100
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew capacitance fanout} -digits 1 > $reports/5_route_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_route_drv.rpt

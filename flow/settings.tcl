@@ -21,6 +21,18 @@ set clock_layers M4-M7
 set mesh_layers {M8 M9}
 set supply_pin_layer M9
 
+# Threshold-voltage plan (flow/vt_plan.tcl): the flavour that the cells between the ports
+# named here and their registers take at placement; none at 1.0 GHz, where synthesis and
+# repair choose every cell's flavour
+set port_cone_flavour ""
+set port_cone_ports {sh_* ix_* mem_*}
+set port_cone_directions {OUTPUT}
+
 # Scan: chains 0 to 14 on clk, chain 15 on apb_clk
 set scan_chains_clk 15
 set scan_chain_length_spread 2
+
+# A speed grade's settings, set over the ones above
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}

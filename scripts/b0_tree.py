@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Build the revision B0 source tree: a copy of the sources with the B0 patches applied."""
+"""Build the revision B0 source tree: a copy of the sources with the B0 patches applied.
+
+A speed grade's tree is built the same way, with its own patches after B0's and its core
+clock period in the design description (--patch, --clock-period-ns)."""
 
 import argparse
 import json
@@ -22,7 +25,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", nargs="?", default="build/b0/src",
                         help="where the tree goes, relative to the project root (default: build/b0/src)")
+    parser.add_argument("--patch", action="append", default=None,
+                        help="a patch to apply, in order; repeat for each (default: the B0 patches)")
+    parser.add_argument("--clock-period-ns", type=float, default=None,
+                        help="the core clock's period in the design description (default: as in design.json)")
     args = parser.parse_args()
+    patches = args.patch if args.patch is not None else PATCHES
 
     os.chdir(ROOT)
 
@@ -47,7 +55,7 @@ def main():
             shutil.copy2(name, os.path.join(folder, name))
 
     # Every hunk must apply exactly, so a change in the A0 sources stops the build
-    for patch_file in PATCHES:
+    for patch_file in patches:
         if not os.path.isfile(patch_file):
             fail(f"{patch_file} is missing")
         result = subprocess.run(
@@ -72,6 +80,12 @@ def main():
     bench["files"] = [moved(path) for path in bench["files"]]
     bench["inc"] = [moved(path) for path in bench["inc"]]
     design["model"] = moved(design["model"])
+    if args.clock_period_ns is not None:
+        clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
+        if len(clocks) != 1:
+            fail("the design description has no single clock on port clk")
+        clocks[0]["period_ns"] = args.clock_period_ns
+        clocks[0]["target_ns"] = args.clock_period_ns
 
     # The bench opens its case files from the project root, so the data stays where it is
     for path in design["files"] + bench["files"] + [design["model"]]:

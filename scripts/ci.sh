@@ -60,6 +60,12 @@ job b0-aging 2 - b0-aging "make b0-aging-check test-b0-aging-check SIM_THREADS=2
 # After b0-aging, since both write the B0 source tree
 job fill-target 2 b0-aging fill-target "make check-fill-target test-check-fill-target SIM_THREADS=2"
 
+# The 1.125 GHz speed grade, as for A0: synthesis and placement in its own build folders, the
+# equivalence of its placed netlist with its RTL and the floorplan check, then the early
+# sign-off run on its placed DEF
+job fast-flow 8 - fast-flow "make fast-ci-flow SYNTH_THREADS=8 PNR_THREADS=8"
+job fast-early 6 fast-flow fast-early "signoff_partial signoff/rqc_fast.toml --early build/pnr_fast/3_place.def -j 6 --out build/signoff/ci_fast_early"
+
 declare -A state pid_of
 for name in "${names[@]}"; do
     state[$name]=waiting
