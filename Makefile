@@ -271,16 +271,22 @@ b0-checks:
 
 # The clock gate copies of a routed netlist merged back into their gates, for the logic proof
 # (scripts/merge_gate_copies.py states why the merge holds and checks that it does), and the
-# script's test: a true copy must be merged, a copy on another enable or clock refused.
+# script's test: a true copy must be merged, and so must a copy whose enable logic was rebuilt
+# into the same function; a copy on another enable or clock must be refused, and a rebuilt
+# enable whose cones start at more nets than the comparison takes on must be left undecided.
 MERGE_LIB_ARGS = $(foreach lib,$(SYNTH_LIBS),--lib $(lib))
 
 .PHONY: test-merge-gate-copies
 test-merge-gate-copies:
 	@mkdir -p build/gate_copies; passed=0; failed=0; \
-	for case in good:0:'1 copies merged' bad_enable:1:'ENA differs' bad_clock:1:'clock from'; do \
+	for case in good:0:'1 copies merged' bad_enable:1:'ENA differs' bad_clock:1:'clock from' \
+	        remapped_enable:0:'proved u_icg_copy1: ENA is the same function' remapped_enable_wrong:1:'ENA differs' \
+	        undecided:1:'not decided whether ENA'; do \
 	    name=$${case%%:*}; rest=$${case#*:}; want=$${rest%%:*}; says=$${rest#*:}; status=0; \
-	    $(PYTHON) scripts/merge_gate_copies.py tests/cases/gate_copies/$$name.v build/gate_copies/$$name.v \
-	        $(MERGE_LIB_ARGS) > build/gate_copies/$$name.log 2>&1 || status=$$?; \
+	    input=$$name; options=; \
+	    if [ $$name = undecided ]; then input=remapped_enable; options='--max-support 1'; fi; \
+	    $(PYTHON) scripts/merge_gate_copies.py tests/cases/gate_copies/$$input.v build/gate_copies/$$name.v \
+	        $(MERGE_LIB_ARGS) $$options > build/gate_copies/$$name.log 2>&1 || status=$$?; \
 	    if [ $$status -eq $$want ] && grep -q "$$says" build/gate_copies/$$name.log; then \
 	        echo "$$name: exit $$status and '$$says', as expected"; passed=$$((passed + 1)); \
 	    else \

@@ -18,8 +18,17 @@ otherwise (exit 1):
     the original's, with the same polarity, through buffers and inverters only (cells of one
     input whose output function is that input or its complement), since the repair stages
     buffer the enable nets and the tree builder the clock; the clock through no inversion.
+    Where an enable or test enable comes from another net, because setup repair rebuilt
+    the logic that drives it, the two nets must compute the same function: each is
+    written as a function of the nets where its combinational cone starts (ports and the
+    outputs of registers, clock gates and macros, or a net that both cones hold), and the
+    two are compared over every assignment of those nets. Nets that both cones hold carry
+    one value, so equal functions of them are equal functions of the real starts; a
+    difference over them is taken as a fault, though it may lie only in assignments that
+    cannot occur. Cones that start at more than MAX_SUPPORT nets, or that hold a cell whose
+    function cannot be read, are not decided, and that fails too.
 
-Usage: merge_gate_copies.py NETLIST OUTPUT --lib LIBERTY [--lib LIBERTY ...]
+Usage: merge_gate_copies.py NETLIST OUTPUT --lib LIBERTY [--lib LIBERTY ...] [--max-support N]
 Prints one line per copy and a summary line; exit 0 when every copy was merged.
 """
 
@@ -52,7 +61,8 @@ def read_liberty(paths, wanted):
                 function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
                 pins[pin.group(1)] = (direction.group(1) if direction else None,
                                       function.group(1).strip() if function else None)
-            cells[name] = {"icg": icg.group(1) if icg else None, "pins": pins}
+            sequential = re.search(r"\b(ff|latch|ff_bank|latch_bank|statetable)\s*\(", body) is not None
+            cells[name] = {"icg": icg.group(1) if icg else None, "pins": pins, "sequential": sequential}
     return cells
 
 
@@ -85,6 +95,97 @@ def unary_kind(cell):
     if function in (f"!{inputs[0]}", f"(!{inputs[0]})", f"!({inputs[0]})", f"{inputs[0]}'"):
         return "inverter"
     return None
+
+
+MAX_SUPPORT = 20
+MAX_CONE_CELLS = 200000
+
+
+class Undecided(Exception):
+    """A cone that the exhaustive comparison does not take on."""
+
+
+def parse_function(text, inputs):
+    """A Liberty function of the pins in inputs as a nested tuple: ('var', pin), ('const',
+    0 or 1), ('not', x), ('and', x, y), ('or', x, y), ('xor', x, y). Precedence: ! and '
+    first, then ^, then * & and juxtaposition, then + |. None if a name is not an input."""
+    tokens = re.findall(r"[A-Za-z_][\w]*|[01]|[!'*&+|^()]", text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        token = peek()
+        position[0] += 1
+        return token
+
+    def primary():
+        token = take()
+        if token == "!":
+            return ("not", primary())
+        if token == "(":
+            inner = disjunction()
+            if take() != ")":
+                raise ValueError("unbalanced parentheses")
+            node = inner
+        elif token in ("0", "1"):
+            node = ("const", int(token))
+        elif token is not None and re.fullmatch(r"[A-Za-z_]\w*", token):
+            if token not in inputs:
+                raise KeyError(token)
+            node = ("var", token)
+        else:
+            raise ValueError(f"unexpected {token!r}")
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def exclusive():
+        node = primary()
+        while peek() == "^":
+            take()
+            node = ("xor", node, primary())
+        return node
+
+    def conjunction():
+        node = exclusive()
+        while peek() in ("*", "&") or (peek() is not None and peek() not in ("+", "|", ")")):
+            if peek() in ("*", "&"):
+                take()
+            node = ("and", node, exclusive())
+        return node
+
+    def disjunction():
+        node = conjunction()
+        while peek() in ("+", "|"):
+            take()
+            node = ("or", node, conjunction())
+        return node
+
+    try:
+        tree = disjunction()
+    except (KeyError, ValueError, IndexError):
+        return None
+    return tree if position[0] == len(tokens) else None
+
+
+def evaluate(tree, values, mask):
+    kind = tree[0]
+    if kind == "var":
+        return values[tree[1]]
+    if kind == "const":
+        return mask if tree[1] else 0
+    if kind == "not":
+        return ~evaluate(tree[1], values, mask) & mask
+    left = evaluate(tree[1], values, mask)
+    right = evaluate(tree[2], values, mask)
+    if kind == "and":
+        return left & right
+    if kind == "or":
+        return left | right
+    return left ^ right
 
 
 NAME = r"(?:\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
@@ -137,6 +238,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--max-support", type=int, default=MAX_SUPPORT,
+                        help=f"most nets that a compared cone may start at (default {MAX_SUPPORT})")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -147,6 +250,7 @@ def main():
 
     instances = {}
     driver = {}
+    driver_pin = {}
     for number, parsed in enumerate(parsed_statements):
         if parsed is None:
             continue
@@ -159,6 +263,7 @@ def main():
             direction = cell["pins"].get(pin, (None, None))[0]
             if direction == "output" and net:
                 driver[bare(net)] = bare(name)
+                driver_pin[bare(net)] = pin
 
     def source_root(net):
         """The net that drives net through buffers and inverters, and whether an odd number
@@ -177,8 +282,110 @@ def main():
             net = bare(pins.get(source, ""))
         return (net, inverted) if net else None
 
+    functions = {}
+
+    def cell_function(master, pin):
+        """The output pin's function as a tree of the cell's inputs, or None where the cone
+        starts: a register, a clock gate, or a cell that no Liberty file given describes (a
+        macro). Raises Undecided for a combinational cell whose function cannot be read."""
+        key = (master, pin)
+        if key not in functions:
+            cell = cells.get(master)
+            tree = None
+            if cell is not None and cell["icg"] is None and not cell["sequential"]:
+                direction, text = cell["pins"].get(pin, (None, None))
+                inputs = {name for name, (kind, _) in cell["pins"].items() if kind == "input"}
+                tree = parse_function(text, inputs) if direction == "output" and text else None
+                if tree is None:
+                    tree = f"cannot read the function of pin {pin} of {master}"
+            functions[key] = tree
+        if isinstance(functions[key], str):
+            raise Undecided(functions[key])
+        return functions[key]
+
+    def cone_starts(net, starts, cells_seen, shared=frozenset(), visited=None):
+        """Collects the nets where the combinational cone of net starts, and the nets of the
+        cone in visited. A net of shared (other than net itself) is taken as a start."""
+        root = bare(net)
+        stack = [root]
+        visited = set() if visited is None else visited
+        while stack:
+            net = stack.pop()
+            if net in visited:
+                continue
+            visited.add(net)
+            tree = None
+            if net in driver and (net == root or net not in shared):
+                _, master, pins = instances[driver[net]]
+                tree = cell_function(master, driver_pin[net])
+            if tree is None:
+                starts.add(net)
+                continue
+            cells_seen.add(driver[net])
+            if len(cells_seen) > MAX_CONE_CELLS:
+                raise Undecided(f"the cone holds more than {MAX_CONE_CELLS} cells")
+            for pin, (kind, _) in cells[instances[driver[net]][1]]["pins"].items():
+                if kind == "input":
+                    stack.append(bare(instances[driver[net]][2].get(pin, "")))
+
+    def same_function(first, second):
+        """True if the two nets compute the same function of their cones' starting nets,
+        False if not; raises Undecided where the comparison is not taken on."""
+        # The nets that both cones hold carry the same value in both, so the comparison
+        # may start there: equal functions of them are equal functions of the cones' real
+        # starts. (The reverse does not hold, so a difference found this way is a fault.)
+        first_nets = set()
+        second_nets = set()
+        cone_starts(first, set(), set(), visited=first_nets)
+        cone_starts(second, set(), set(), visited=second_nets)
+        # A shared net where only one cone starts is one that the other cone computes anew
+        # from deeper nets, so the comparison goes on through it, until both cones start at
+        # the same nets.
+        shared = set(first_nets & second_nets)
+        while True:
+            first_starts = set()
+            second_starts = set()
+            cone_starts(first, first_starts, set(), frozenset(shared))
+            cone_starts(second, second_starts, set(), frozenset(shared))
+            one_sided = {net for net in first_starts ^ second_starts if net in shared and net in driver}
+            if not one_sided:
+                break
+            shared -= one_sided
+        starts = first_starts | second_starts
+        if len(starts) > args.max_support:
+            raise Undecided(f"the cones start at {len(starts)} nets, over {args.max_support}")
+        order = sorted(starts)
+        size = 1 << len(order)
+        mask = (1 << size) - 1
+        values = {}
+        for index, net in enumerate(order):
+            # Bit k of the pattern is bit index of k: each net takes every value against the others
+            block = 1 << index
+            pattern = ((1 << block) - 1) << block
+            period = block * 2
+            word = 0
+            for start in range(0, size, period):
+                word |= pattern << start
+            values[net] = word & mask
+        memo = {}
+
+        def value(net):
+            net = bare(net)
+            if net in values:
+                return values[net]
+            if net not in memo:
+                _, master, pins = instances[driver[net]]
+                tree = cell_function(master, driver_pin[net])
+                inputs = {pin: value(pins.get(pin, "")) for pin, (kind, _) in cells[master]["pins"].items()
+                          if kind == "input"}
+                memo[net] = evaluate(tree, inputs, mask)
+            return memo[net]
+
+        return value(first) == value(second), len(order)
+
     faults = []
     merges = []
+    proved = []
     for name, (number, master, pins) in sorted(instances.items()):
         copy = COPY_NAME.match(name)
         cell = cells.get(master)
@@ -201,10 +408,25 @@ def main():
             faults.append(f"{name}: cell {master} has no single clock input and gated output")
             continue
         clock = clocks[0]
-        different = [pin for pin in inputs if pin != clock
-                     and source_root(pins.get(pin, "")) != source_root(original_pins.get(pin, ""))]
+        different = []
+        undecided = []
+        for pin in sorted(inputs):
+            if pin == clock or source_root(pins.get(pin, "")) == source_root(original_pins.get(pin, "")):
+                continue
+            try:
+                same, support = same_function(pins.get(pin, ""), original_pins.get(pin, ""))
+            except Undecided as reason:
+                undecided.append(f"{pin} ({reason})")
+                continue
+            if same:
+                proved.append(f"{name}: {pin} is the same function as {original}'s over {support} nets")
+            else:
+                different.append(pin)
         if different:
-            faults.append(f"{name}: {', '.join(sorted(different))} differs from {original}")
+            faults.append(f"{name}: {', '.join(different)} differs from {original}")
+            continue
+        if undecided:
+            faults.append(f"{name}: not decided whether {', '.join(undecided)} equals {original}'s")
             continue
         copy_root = source_root(pins.get(clock, ""))
         original_root = source_root(original_pins.get(clock, ""))
@@ -254,6 +476,8 @@ def main():
     with open(args.output, "w") as handle:
         handle.write("".join(out))
 
+    for line in proved:
+        print(f"proved {line}")
     for name, _, gated, original, root in merges:
         print(f"merged {name}: {gated} joined to {original} (clock root {root[0]})")
     print(f"merge_gate_copies: {len(merges)} copies merged, {dropped_wires} nets joined, 0 faults")
