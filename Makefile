@@ -262,6 +262,11 @@ own-checks:
 b0-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(B0_LAYOUT_DIR)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(sort $(wildcard $(B0_SRC)/rtl/*.sv))" \
+	    XCHECK_RTL_DIR=build/xcheck/b0_rtl || status=1; \
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(B0_LAYOUT_DIR)/6_final.v \
+	    XCHECK_NETLIST_DIR=build/xcheck/b0_netlist || status=1; \
+	$(MAKE) --no-print-directory b0-check-targets || status=1; \
 	$(MAKE) --no-print-directory gds-compare || status=1; \
 	$(MAKE) --no-print-directory test-gds-compare || status=1; \
 	$(MAKE) --no-print-directory b0-spares || status=1; \
@@ -300,6 +305,13 @@ test-merge-gate-copies:
 .PHONY: check-targets test-check-targets
 check-targets:
 	$(PYTHON) scripts/check_targets.py --reports $(PNR_DIR)/reports --netlist $(PNR_DIR)/6_final.v
+
+# B0 keeps A0's floorplan and placement, so their reports serve, with B0's own clock report
+# and final netlist
+.PHONY: b0-check-targets
+b0-check-targets:
+	$(PYTHON) scripts/check_targets.py --reports $(PNR_DIR)/reports --clock-report $(B0_LAYOUT_DIR)/reports/b0_final_clock.rpt \
+	    --netlist $(B0_LAYOUT_DIR)/6_final.v
 
 # A netlist with two SLVT cells of three must fail the SLVT limit
 test-check-targets:

@@ -51,10 +51,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", default="build/pnr/reports")
     parser.add_argument("--netlist", default="build/pnr/6_final.v")
+    parser.add_argument("--clock-report", default=None,
+                        help="the final clock report, if not REPORTS/6_final_clock.rpt (B0 keeps A0's "
+                             "floorplan and placement reports and has a clock report of its own)")
     arguments = parser.parse_args()
     reports = Path(arguments.reports)
     netlist = Path(arguments.netlist)
-    for path in (reports / "1_floorplan.rpt", reports / "3_place.rpt", reports / "6_final_clock.rpt", netlist):
+    clock_report = Path(arguments.clock_report) if arguments.clock_report else reports / "6_final_clock.rpt"
+    for path in (reports / "1_floorplan.rpt", reports / "3_place.rpt", clock_report, netlist):
         if not path.is_file():
             raise SystemExit(f"missing {path}")
 
@@ -83,10 +87,10 @@ def main():
         failures.append(f"SLVT share {slvt:.1f}% is over {SLVT_MAX_PCT}%")
 
     # Skew and insertion delay, reported only; sign-off judges the port registers
-    clock = read_figures(reports / "6_final_clock.rpt")
+    clock = read_figures(clock_report)
     for key in ("clk_func_slow_latency_ps", "clk_func_slow_skew_ps", "clk_func_fast_latency_ps", "clk_func_fast_skew_ps"):
         if key not in clock:
-            failures.append(f"{reports / '6_final_clock.rpt'}: no figure {key}")
+            failures.append(f"{clock_report}: no figure {key}")
         else:
             print(f"{key}: {' '.join(clock[key])}")
 
