@@ -303,6 +303,41 @@ now drives and the register it feeds, and the groups that remain for a later
 revision, with their distance from the hook flops, are listed in Spare cells
 of revision B0, which ``make b0-spares`` writes under ``views/``.
 
+Speed grade at 1.125 GHz
+========================
+
+``rqc_fast`` is the block for a chip whose core clock runs at 1.125 GHz
+(888.8 ps), locked 1:16 to an 18 Gb/s memory pin rate. It has B0's function
+(step aging and ``EVICT_HIT``), laid out anew from the same scripts in the
+same outline, so it drops into the same slot for the same neighbours: its
+abstract (``views/fast/rqc.lef``) equals the A0 one in every line but the
+first, which names the make target and database it came from. Pins, edges,
+layers, obstructions and supply straps are the same, and so are the port
+budgets in ps, the resets, the scan chains and the cycle behaviour at the
+ports. What differs:
+
+==========================  ==================================  =====================================
+item                        1.0 GHz (A0, B0)                    1.125 GHz (``rqc_fast``)
+==========================  ==================================  =====================================
+``clk`` period              1.0 ns                              888.8 ps
+logic inside port budgets   south output 370 ps, input 390      south output 259 ps, input 279
+bounds of one period        1000 ps (resets, scan ports,        888.8 ps
+                            crossings, shift-mode ports)
+power at the workload       95.8 mW (A0), 94.7 mW (B0)          106.1 mW (run 17)
+IR drop inside the block    0.71%                               1.04% (run 17), limit 2%
+SLVT share of the cells     4.3%                                12.6% (run 17), limit 32%
+clock latency, port skew    255.5 ps, 18.2 ps (limit 50)        255.9 ps, 19.7 ps (limit 44.4)
+timing views                ``views/``, ``build/views``         ``views/fast/``, ``build/fast_views``
+==========================  ==================================  =====================================
+
+The timing views of the grade are written the same way, one corner a session,
+and their constraints (``rqc_MODE_CORNER.sdc``) carry the 888.8 ps clock. The
+grade's port timing differs from A0's and B0's, since its cells and clock tree
+are its own: take its arcs from its own models, not from the 1.0 GHz ones.
+Since the outline, floorplan and spare grid are A0's, the grade keeps spare
+groups within 25 um of every instance and the hook flops on ungated leaves,
+and it can take metal-only fixes of its own later.
+
 Rebuilding
 ==========
 
@@ -310,25 +345,32 @@ Each target runs what it needs before it, and each layout stage runs again
 only when its inputs changed. The tools behind each step are named in the
 Tools notes of the ``tools`` folder.
 
-=========================  ==================================================
-target                     result
-=========================  ==================================================
-``make gds``               A0 layout and GDS in ``build/pnr``
-``make views``             A0 hand-off views in ``build/views``
-``make views-commit``      the A0 abstract and timing models copied to
-                           ``views/``
-``make signoff``           both layouts and their views, the sign-off of A0
-                           and then of B0, and the own checks (base-layer
-                           comparison, equivalence proofs of both final
-                           netlists, scan shift, spare list); one sign-off
-                           run peaks near 24 GB, so the two do not run side
-                           by side on a 48 GB machine
-``make b0-gds``            B0 layout and GDS in ``build/pnr_b0``, made from
-                           the A0 database by the metal-only ECO
-``make b0-views``          B0 hand-off views in ``build/b0_views``
-``make b0-spares``         the B0 spare list in ``views/``, from the B0 and A0
-                           databases
-``make gds-compare``       the base-layer comparison of the A0 and B0 GDS
-``make test-gds-compare``  the comparison run on bad inputs, each of which
-                           it must fail
-=========================  ==================================================
+==========================  ==================================================
+target                      result
+==========================  ==================================================
+``make gds``                A0 layout and GDS in ``build/pnr``
+``make views``              A0 hand-off views in ``build/views``
+``make views-commit``       the A0 abstract and timing models copied to
+                            ``views/``
+``make signoff``            the three layouts and their views, the sign-off
+                            of A0, then of B0, then of the 1.125 GHz grade,
+                            and the own checks (base-layer comparison,
+                            equivalence proofs of the three final netlists,
+                            scan shift, reset checks, targets, spare list);
+                            one sign-off run peaks near 24 GB, so they do
+                            not run side by side on a 48 GB machine
+``make b0-gds``             B0 layout and GDS in ``build/pnr_b0``, made from
+                            the A0 database by the metal-only ECO
+``make b0-views``           B0 hand-off views in ``build/b0_views``
+``make b0-spares``          the B0 spare list in ``views/``, from the B0 and A0
+                            databases
+``make gds-compare``        the base-layer comparison of the A0 and B0 GDS
+``make test-gds-compare``   the comparison run on bad inputs, each of which
+                            it must fail
+``make fast-gds``           the 1.125 GHz grade's layout and GDS in
+                            ``build/pnr_fast``, from its own synthesis
+``make fast-views``         its hand-off views in ``build/fast_views``
+``make fast-views-commit``  its abstract and timing models copied to
+                            ``views/fast/``
+``make signoff-fast``       its sign-off run, equivalence proof and own checks
+==========================  ==================================================

@@ -372,7 +372,8 @@ Scan and clock ports (north edge)
 =====================  ===  =====  ================================================
 port                   dir  width  meaning
 =====================  ===  =====  ================================================
-``clk``                in   1      core clock, 1.0 GHz
+``clk``                in   1      core clock, 1.0 GHz (1.125 GHz in the speed
+                                   grade ``rqc_fast``, with B0's function)
 ``rst_n``              in   1      core reset, active low, asynchronous at the port
 ``scan_en``            in   1      scan shift enable, low in functional mode
 ``scan_in``            in   16     scan chain inputs

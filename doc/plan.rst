@@ -683,6 +683,147 @@ step-priority flops and 4 around the ``EVICT_HIT`` flop, 69 in all. The spare
 flops hang on the ungated ``clk`` net and join the chains. Run 02 placed the
 69 groups with no cell farther than 20.0 um from one.
 
+Speed grade at 1.125 GHz
+========================
+
+A derivative chip runs the core clock at 1.125 GHz (888.8 ps), still locked
+1:16 to the memory pin rate, which is then 18 Gb/s. The speed grade
+``rqc_fast`` is revision B0's function (the A0 RTL with the B0 patch) laid out
+anew in the A0 outline, with the same ports, pins by edge, pipeline and
+floorplan. It builds from the same scripts in folders of its own
+(``make fast-gds fast-views``, ``grade/fast.mk``), with its constraints in
+``constraints/fast/`` (the 1.0 GHz files at a core period of 888.8 ps) and its
+settings in ``grade/fast/settings.tcl``. It has no RTL patch of its own, and
+A0 and B0 build exactly as released.
+
+Budgets
+-------
+
+The figures of the timing budgets above, at 888.8 ps:
+
+=====================  ==================================================  =================
+path                   arithmetic                                          left for logic
+=====================  ==================================================  =================
+S1, register to        (888.8 - 30 - 30 - 10) / 1.05 - 50                  about 730 ps
+register                                                                   (835 at 1.0 GHz)
+S2, register to        (888.8 - 40 - 50 - 30 - 10) / 1.05 - 50             about 675 ps
+macro pins                                                                 (778)
+S3, macro to           (888.8 + 40 - 30 - 30 - 10) / 1.05 - 218            about 600 ps
+register                                                                   (705)
+=====================  ==================================================  =================
+
+The port budgets are absolute, because the wires to the neighbours and to the
+L1 do not shrink with the period, so the whole cut of 111 ps falls on the
+logic inside:
+
+=====  =======  ============================  =============================
+edge   budget   input, pin to register        output, register to pin
+=====  =======  ============================  =============================
+west   450 ps   888.8 - 450 - 30 - 30 = 379   888.8 - 450 - 30 - 50 = 359
+east   400 ps   429                           409
+south  550 ps   279                           259
+=====  =======  ============================  =============================
+
+The register-to-register stages lose 13 to 15% of their logic budget, the
+south edge 28 to 30%.
+
+First read
+----------
+
+Run 16 took the B0 RTL through synthesis and placement at 888.8 ps with the
+A0 floorplan and settings. ``flow/path_classes.tcl`` groups the setup
+endpoints at SS by loop (port paths by interface; the eviction and request
+path; the stack push and pop, ending at a stack row or a stack pointer; the
+crossbar and link buffers, with every path through a macro; the tag compare,
+pin check, bank grant and step front end), and each stage now writes the
+table. Worst slack in ps and failing endpoints, at placement after the design
+rule repair and before the setup repair:
+
+=================  ===================  ===================
+class              1.0 GHz netlist      grade's netlist
+=================  ===================  ===================
+tag and grant      -23.4 (61)           -101.0 (2,167)
+stack              -9.4 (5)             -79.3 (547)
+crossbar           -24.3 (2)            -56.0 (9)
+evict and request  -3.9 (1)             -84.3 (177)
+ports, west        -129.8 (1)           -18.1 (1)
+ports, east        +63.3                +52.7
+ports, south       -124.0 (1)           -8.6 (1)
+=================  ===================  ===================
+
+The 1.0 GHz netlist is B0's synthesis at 1000 ps; the grade's netlist is the
+same RTL synthesized at 888.8 ps, which takes 12.6% SLVT cells. Its port
+paths read far better: the 1.0 GHz netlist's worst runs from the core reset
+synchronizer through the reset qualification of a valid output (-129.8 ps at
+the west edge, against -18.1). Its register-to-register loops read
+worse before repair, because synthesis leaves the wide fan-outs of the replay
+and issue registers (``replay_valid_q`` to every slot and queue entry) to
+layout, where they are long wires across the core. The setup repair at
+placement (sizing, buffering, and the flavour that repair chooses) closes
+every class in both netlists: +26.4 and +17.4 ps. Through the clock tree and
+routing, the grade's netlist finished at +11.9 ps by the flow's extraction
+and the 1.0 GHz netlist at -0.5 ps, so the grade is built from its own
+synthesis.
+
+No loop needs an RTL change: the worst register-to-register class after
+routing is the eviction and request path at +36.4 ps (``fill_issue_q`` to
+``req_line_q``, the A0 worst path), then the tag and grant loop at +25.9 ps.
+What binds is the port paths of the south edge, which lost the largest share
+of their budget:
+
+- outputs, register to pin: ``req_line_q`` to ``mem_req_addr`` at +11.9 ps
+  after routing. The path is the register, its drive and the wire to the
+  south pins; only faster cells and shorter wires help it.
+- inputs, pin to register: ``mem_rsp_data`` to ``fill_state_q`` and
+  ``fill_stack_q``. The input has a minimum delay of zero from the mean clock
+  arrival, so these paths carry hold cells, and their setup slack is what the
+  hold repair leaves of the 279 ps.
+
+Threshold voltage
+-----------------
+
+The specification allows SLVT on up to 32% of the cells. A0 used 4.3% after
+layout, from synthesis and repair alone. The grade spends the allowance by
+plan, in this order:
+
+1. Synthesis maps for 888.8 ps with all three flavours and chooses SLVT on
+   the paths that its estimate puts within the period: 12.6% of its cells.
+2. The cells between the last registers and the output ports of the shader,
+   link and memory interfaces take SLVT at placement, before repair
+   (``flow/vt_plan.tcl``, set by the grade's settings): 972 cells. These
+   output cones lost 30% of their budget at the south edge and have no hold
+   cells, so a faster cell there is pure gain.
+3. The input cones keep the flavour that synthesis chose. Their worst paths
+   are set by the hold cells that the zero minimum input delay calls for,
+   and a faster cell there only calls for more of them. In run 16 a variant
+   with the input cones in SLVT as well (2,390 cells) finished at +12.3 ps,
+   with three hold cells on its worst input path.
+4. Repair after placement and the clock tree chooses among all flavours as
+   in A0.
+
+Run 16's layouts: no plan, +11.9 ps after routing (flow) and +19.3 ps at
+sign-off; output cones in SLVT, +18.0 ps after routing (flow) and +24.6 ps at
+sign-off (run 17), the worst path now an input of ``mem_rsp_data``. The SLVT
+share of the final cells, measured by ``make fast-checks``
+(``check-targets``), is 12.6% of 63,237 cells in run 17.
+
+Placement, clock tree and floorplan
+-----------------------------------
+
+The floorplan, macro columns, pins by edge and spare grid are A0's, so the
+spare groups, scan chains and B0 hook flops sit where they do in A0, and the
+grade can take metal-only fixes of its own later. The tag and grant logic
+already sits between the columns and the west pins, and no loop asked to move
+it. The clock tree is A0's: trunk, gate copies per cluster of 80 um, a skew
+bound of 20 ps and the macro clocks 40 ps early. The port-skew rule of the
+sign-off command is 5% of the period, 44.4 ps at 888.8 ps; the layout of
+run 17 reads 19.7 ps. Since neither the pipeline nor the floorplan changes, the speed
+grade adds no review case of its own.
+
+Power and IR drop scale with the clock: run 17's layout drew 106.1 mW (94.7
+for B0 at 1.0 GHz), with 1.04% IR drop, against a limit of 2% at 6.75 mW a
+macro.
+
 Protocol models
 ===============
 

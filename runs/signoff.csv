@@ -39,3 +39,25 @@ rqc_b0,setup_slack_ns,0.033896
 rqc_b0,synth_cells,48077
 rqc_b0,timed_endpoints,77986
 rqc_b0,wire_length_um,884539
+rqc_fast,bench_aging_hit_latency_cycles,6
+rqc_fast,bench_aging_slot_latency_cycles,7
+rqc_fast,bench_aging_slot_more_latency_cycles,8
+rqc_fast,bench_aging_update_rate_pct,59
+rqc_fast,bench_cycles,10477
+rqc_fast,bench_evict_rate_pct,50
+rqc_fast,bench_hit_latency_cycles,5
+rqc_fast,bench_step_rate_pct,100
+rqc_fast,bench_update_rate_pct,100
+rqc_fast,cell_area_um2,10790.8
+rqc_fast,core_area_um2,39515.1
+rqc_fast,die_area_um2,41255.8
+rqc_fast,excepted_endpoints,3701
+rqc_fast,exceptions,20
+rqc_fast,hold_slack_ns,0.011924
+rqc_fast,max_delays_ns,5.8888
+rqc_fast,period_ns,0.8888
+rqc_fast,power_mw,106.132
+rqc_fast,setup_slack_ns,0.02463
+rqc_fast,synth_cells,48521
+rqc_fast,timed_endpoints,77976
+rqc_fast,wire_length_um,889633
