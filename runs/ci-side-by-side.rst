@@ -58,3 +58,14 @@ and a CI machine as slow as that one would again take about 25 minutes.
 
 With the fill-target job added, a fresh clone of commit 65e3927 gave ``14
 passed, 0 failed`` in 9 minutes 10 s on the same machine, in the same way.
+
+With the speed grade's two jobs (``fast-flow``: its synthesis, placement,
+placed-netlist equivalence and floorplan check; ``fast-early``: its early
+sign-off run on the placed DEF), a fresh clone of commit 295aff2 with an empty
+HOME gave ``16 passed, 0 failed`` in 26 minutes 15 s. That run had
+``CI_CORES=7`` and ran beside run 17's ``make signoff`` (8 threads), so its
+jobs ran mostly one after another: the function checks took 245 s, A0's early
+run 500 s, ``fast-flow`` 96 s and ``fast-early`` 622 s, the last two only once
+the others had left 8 cores free. With all 15 cores, ``fast-flow`` starts
+when the function checks end, and the two early runs overlap. That schedule
+was not timed here.
