@@ -1,5 +1,8 @@
 # rqc: synthesis, floorplan, power grid and placement
 
+# make with no target builds the hand-off views of A0, B0 and the 1.125 GHz grade (all)
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include tools/synth.mk
 include tools/sim.mk
@@ -190,6 +193,11 @@ views: gds
 	$(call run_step,7_views_fast,$(VIEWS_INPUTS),$(VIEWS_DIR)/rqc_fast.lib,VIEW_CORNER=fast $(VIEWS_RUN))
 	cp $(PNR_DIR)/6_final.gds $(VIEWS_DIR)/rqc.gds
 	@ls -l $(VIEWS_DIR)
+
+# The hand-off views of every configuration: GDS, LEF, Liberty at three corners, netlist,
+# SPEF and SDC per mode and corner, in build/views, build/b0_views and build/fast_views
+.PHONY: all
+all: views b0-views fast-views
 
 # The A0 abstract and timing models are committed under views/, and sign-off checks that
 # they equal the built ones
