@@ -348,6 +348,8 @@ Tools notes of the ``tools`` folder.
 ==========================  ==================================================
 target                      result
 ==========================  ==================================================
+``make``                    the hand-off views of A0, B0 and the 1.125 GHz
+                            grade, each built as the rows below say
 ``make gds``                A0 layout and GDS in ``build/pnr``
 ``make views``              A0 hand-off views in ``build/views``
 ``make views-commit``       the A0 abstract and timing models copied to
