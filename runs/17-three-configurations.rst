@@ -143,5 +143,11 @@ the south edge's port paths, eased by the SLVT output cones. The sign-off
 command's worst path, a ready input into a clock-gate enable, reads +24.6 ps
 there against +18.0 ps for the flow's worst, an input of ``mem_rsp_data``.
 
+A probe outside the flow on the same layout, with the fast corner alone: of
+the grade's 4,194 hold cells, 3,274 sit between the shader, link and memory
+input ports and their registers; the 780 paths from the data inputs
+(``mem_rsp_data``, ``sh_step_payload``, ``ix_upd_data``) have +15.9 ps of hold
+slack at FF at worst, and 60 of them more than 40 ps.
+
 Not run in this record: the continuous-integration script (run in a clone of
 295aff2 beside this run, ``runs/ci-side-by-side.rst``).
