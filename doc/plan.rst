@@ -810,9 +810,14 @@ share of the final cells, measured by ``make fast-checks``
 Placement, clock tree and floorplan
 -----------------------------------
 
-The floorplan, macro columns, pins by edge and spare grid are A0's, so the
-spare groups, scan chains and B0 hook flops sit where they do in A0, and the
-grade can take metal-only fixes of its own later. The tag and grant logic
+The floorplan, macro columns, pins by edge and spare grid are A0's, and the
+same scripts place the spare groups, stitch the scan chains and set the 13
+groups around the hook flops, so the grade can take metal-only fixes of its
+own later. In run 17, 560 of the 690 spare cells lie within 4 um of their
+place in A0; the rest belong to the groups around the hook flops, which
+follow the flops: in the grade the step-priority and ``EVICT_HIT`` flops
+drive B0's logic and the placer puts them beside it, up to 135 um from
+where A0 has them. Every instance lies within 20.1 um of a spare group. The tag and grant logic
 already sits between the columns and the west pins, and no loop asked to move
 it. The clock tree is A0's: trunk, gate copies per cluster of 80 um, a skew
 bound of 20 ps and the macro clocks 40 ps early. The port-skew rule of the
