@@ -24,6 +24,9 @@ run  stage reached   WAYS     WNS        TNS       hold WNS   overflow  DRC  cel
 13   release (8)     3        +35.7 (6)  0         +13.0 (6)  270 (1)   0    10,671
 14   sign-off (9)    3        +33.9 (6)  0         +13.1 (6)  270 (1)   0    10,671
 15   release (10)    3        +35.7 (6)  0         +13.0 (6)  270 (1)   0    10,671
+16   sign-off (11)   3        +19.3 (6)  0         +12.0 (6)  440 (1)   0    10,749
+17   sign-off (12)   3        +24.6 (6)  0         +11.9 (6)  415 (1)   0    10,791
+18   release (13)    3        +24.6 (6)  0         +11.9 (6)  415 (1)   0    10,791
 ===  ==============  =======  =========  ========  =========  ========  ===  =============
 
 (1) gcell edges over the router's derated capacity (25% below the real one);
@@ -36,7 +39,14 @@ figures are A0's, and B0's are in its record. (8) ``--release`` on A0 and
 B0, on run 12's build. (9) B0 alone, with the kept term on its
 step-priority flag, from a clean checkout; the figures are B0's, and A0's are
 run 12's. (10) ``--release`` on A0 and B0, on run 14's build; the figures are
-A0's, and B0's equal run 14's.
+A0's, and B0's equal run 14's. (11) the 1.125 GHz speed grade ``rqc_fast`` at
+888.8 ps, first layout without a threshold-voltage plan, in the working folder;
+the sign-off run failed on its record alone, which did not exist yet; the
+figures are the grade's. (12) A0, B0 and ``rqc_fast`` from a clean checkout,
+with the record; the figures are the grade's (output cones in SLVT), and A0's
+and B0's equal runs 12 and 14. (13) ``make signoff`` from a clean checkout of
+e4c3561, then ``--release`` on all three on that build; the figures are the
+grade's, and every figure of the three equals run 17's.
 
 Runs 02 to 04 still carried the combinational APB read path, which set their
 WNS; the ``clk`` domain met by +75 ps and more.
