@@ -69,3 +69,11 @@ run 500 s, ``fast-flow`` 96 s and ``fast-early`` 622 s, the last two only once
 the others had left 8 cores free. With all 15 cores, ``fast-flow`` starts
 when the function checks end, and the two early runs overlap. That schedule
 was not timed here.
+
+That schedule was then timed: after run 18, with no other load, a fresh clone
+of commit e4c3561 ran ``.ci/run`` with an empty HOME and all 15 cores, the
+package installation included, and gave ``16 passed, 0 failed`` in 940 s
+(15 minutes 40 s). From ``build/ci/timeline.txt``: the function checks took
+292 s, ``fast-flow`` 87 s once A0's flow and equivalence case had ended, A0's
+early run 540 s and ``fast-early`` 511 s, the two early runs overlapping by
+about 2 minutes 25 s; ``fast-early`` ended last.
