@@ -201,3 +201,18 @@ fast-equivalence:
 	    > build/eqcheck/fast_final.merge.log || { cat build/eqcheck/fast_final.merge.log; exit 1; }
 	@tail -n 1 build/eqcheck/fast_final.merge.log
 	@$(FAST_EQCHECK_RUN) build/eqcheck/fast_final.merged.v $(FAST_SYNTH_DIR)/stages $(WAYS) build/eqcheck/fast_final -- $(SYNTH_LIBS)
+
+# Revision C0 (eco/c0.mk), as for the speed grade: its placed and final netlists against its
+# own RTL, with its own synthesis as hints, reading what C0's flow built
+C0_EQCHECK_RUN = EQCHECK_RTL_DIR=$(C0_SRC)/rtl $(EQCHECK_RUN)
+
+.PHONY: c0-equivalence-place c0-equivalence
+c0-equivalence-place:
+	@$(C0_EQCHECK_RUN) $(C0_PNR_DIR)/3_place.v $(C0_SYNTH_DIR)/stages $(WAYS) build/eqcheck/c0_place -- $(SYNTH_LIBS)
+
+c0-equivalence:
+	@mkdir -p build/eqcheck
+	@$(PYTHON) scripts/merge_gate_copies.py $(C0_PNR_DIR)/6_final.v build/eqcheck/c0_final.merged.v $(MERGE_LIB_ARGS) \
+	    > build/eqcheck/c0_final.merge.log || { cat build/eqcheck/c0_final.merge.log; exit 1; }
+	@tail -n 1 build/eqcheck/c0_final.merge.log
+	@$(C0_EQCHECK_RUN) build/eqcheck/c0_final.merged.v $(C0_SYNTH_DIR)/stages $(WAYS) build/eqcheck/c0_final -- $(SYNTH_LIBS)
