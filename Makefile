@@ -1,6 +1,6 @@
 # rqc: synthesis, floorplan, power grid and placement
 
-# make with no target builds the hand-off views of A0, B0 and the 1.125 GHz grade (all)
+# make with no target builds the hand-off views of A0, B0, the 1.125 GHz grade and C0 (all)
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -8,6 +8,7 @@ include tools/synth.mk
 include tools/sim.mk
 include eco/b0.mk
 include grade/fast.mk
+include eco/c0.mk
 
 PNR_DIR = build/pnr
 # The netlist's make target, and a file of settings that a speed grade sets over the flow's
@@ -195,9 +196,10 @@ views: gds
 	@ls -l $(VIEWS_DIR)
 
 # The hand-off views of every configuration: GDS, LEF, Liberty at three corners, netlist,
-# SPEF and SDC per mode and corner, in build/views, build/b0_views and build/fast_views
+# SPEF and SDC per mode and corner, in build/views, build/b0_views, build/fast_views and
+# build/c0_views
 .PHONY: all
-all: views b0-views fast-views
+all: views b0-views fast-views c0-views
 
 # The A0 abstract and timing models are committed under views/, and sign-off checks that
 # they equal the built ones
@@ -207,15 +209,16 @@ views-commit: views
 	@mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
-# The whole sign-off of both revisions and of the 1.125 GHz speed grade, with the project's
-# own checks of each: scan shift and reset simulations, targets, the base-layer comparison of
-# the A0 and B0 GDS files, the equivalence proofs of the three final netlists and the spare
+# The whole sign-off of A0, B0, the 1.125 GHz speed grade and C0, with the project's own
+# checks of each: scan shift and reset simulations, targets, the base-layer comparison of
+# the A0 and B0 GDS files, the equivalence proofs of the four final netlists and the spare
 # list. The A0 checks and proofs run beside the A0 sign-off run, the grade's beside the B0
-# run, and the grade's run follows: each sign-off run holds 11 to 13 GB in its main process
-# alone, and two side by side with the checks ran the machine out of memory (runs 10, 11
-# and 12). Every part runs, and the target fails if any of them failed. The B0 and grade
-# runs read their synthesis netlists (files.synth), so those are built first.
-signoff: gds views b0-gds b0-views b0-synth fast-gds fast-views
+# run, C0's beside the grade's run, and C0's run comes last: each sign-off run holds 11 to
+# 13 GB in its main process alone, and two side by side with the checks ran the machine out
+# of memory (runs 10, 11 and 12). Every part runs, and the target fails if any of them
+# failed. The B0 and grade runs read their synthesis netlists (files.synth), so those are
+# built first.
+signoff: gds views b0-gds b0-views b0-synth fast-gds fast-views c0-gds c0-views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    > $(PNR_DIR)/signoff.log 2>&1 & a0=$$!; \
@@ -235,10 +238,19 @@ signoff: gds views b0-gds b0-views b0-synth fast-gds fast-views
 	wait $$b0 || status=1; \
 	echo "rqc_b0:"; grep -E '^(FAIL|ERROR|SIGNOFF)|^ +(fail|error) ' $(B0_LAYOUT_DIR)/signoff.log; \
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) --out $(FAST_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
-	    > $(FAST_PNR_DIR)/signoff.log 2>&1 || status=1; \
+	    > $(FAST_PNR_DIR)/signoff.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory c0-equivalence > $(C0_PNR_DIR)/equivalence.log 2>&1 \
+	    || { status=1; echo "c0-equivalence: FAILED"; }; \
+	grep -E ': exit [0-9]+ after|copies merged' $(C0_PNR_DIR)/equivalence.log; \
+	$(MAKE) --no-print-directory c0-checks || status=1; \
+	wait $$fast || status=1; \
 	echo "rqc_fast:"; grep -E '^(FAIL|ERROR|SIGNOFF)|^ +(fail|error) ' $(FAST_PNR_DIR)/signoff.log; \
+	$(SIGNOFF) run $(C0_CONFIG) -j $(SIGNOFF_CORES) --out $(C0_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	    > $(C0_PNR_DIR)/signoff.log 2>&1 || status=1; \
+	echo "rqc_c0:"; grep -E '^(FAIL|ERROR|SIGNOFF)|^ +(fail|error) ' $(C0_PNR_DIR)/signoff.log; \
 	if [ $$status -ne 0 ]; then \
-	    echo "signoff: FAILED, see $(PNR_DIR)/signoff.log, $(B0_LAYOUT_DIR)/signoff.log, $(FAST_PNR_DIR)/signoff.log"; \
+	    echo "signoff: FAILED, see $(PNR_DIR)/signoff.log, $(B0_LAYOUT_DIR)/signoff.log, $(FAST_PNR_DIR)/signoff.log," \
+	        "$(C0_PNR_DIR)/signoff.log"; \
 	fi; \
 	exit $$status
 
