@@ -66,6 +66,13 @@ job fill-target 2 b0-aging fill-target "make check-fill-target test-check-fill-t
 job fast-flow 8 - fast-flow "make fast-ci-flow SYNTH_THREADS=8 PNR_THREADS=8"
 job fast-early 6 fast-flow fast-early "signoff_partial signoff/rqc_fast.toml --early build/pnr_fast/3_place.def -j 6 --out build/signoff/ci_fast_early"
 
+# Revision C0, laid out anew at 1.0 GHz: its synthesis, placement, placed-netlist equivalence
+# and floorplan check, then its function checks and its early sign-off run. The function
+# checks wait for the flow because the flow writes the C0 source tree that they read.
+job c0-flow 8 - c0-flow "make c0-ci-flow SYNTH_THREADS=8 PNR_THREADS=8"
+job c0-function 7 c0-flow c0-function "signoff_partial signoff/rqc_c0.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_c0_function"
+job c0-early 6 c0-flow c0-early "signoff_partial signoff/rqc_c0.toml --early build/pnr_c0/3_place.def -j 6 --out build/signoff/ci_c0_early"
+
 declare -A state pid_of
 for name in "${names[@]}"; do
     state[$name]=waiting
