@@ -18,6 +18,8 @@ XCHECK_NETLIST ?= build/pnr/3_place.v
 XCHECK_RTL ?= $(sort $(wildcard rtl/*.sv))
 XCHECK_RTL_DIR ?= build/xcheck/rtl
 XCHECK_NETLIST_DIR ?= build/xcheck/netlist
+# The reset bench. A revision whose ID or registers read otherwise gives its own tree's copy.
+XCHECK_TB ?= tests/xcheck/xcheck_tb.sv
 
 .PHONY: scan-sim test-scan-sim xcheck-rtl xcheck-netlist test-xcheck
 
@@ -66,7 +68,7 @@ test-scan-sim: $(SCAN_NETLIST)
 # Reset check on the RTL, with the macro and clock gate models
 xcheck-rtl:
 	@mkdir -p $(XCHECK_RTL_DIR); start=$$(date +%s); status=0; \
-	$(SIM_RUN) $(if $(WAYS),+define+RQC_WAYS=$(WAYS)) tests/xcheck/xcheck_tb.sv $(XCHECK_RTL) \
+	$(SIM_RUN) $(if $(WAYS),+define+RQC_WAYS=$(WAYS)) $(XCHECK_TB) $(XCHECK_RTL) \
 	    tb/models/icg_cell.sv $(MACRO_MODEL) --top xcheck_tb > $(XCHECK_RTL_DIR)/sim.log 2>&1 || status=$$?; \
 	grep -E 'unknown|statuses|ERROR|STATUS' $(XCHECK_RTL_DIR)/sim.log | head -n 40; \
 	if [ $$status -ne 0 ] || ! grep -q '^reset check: no unknown output after reset' $(XCHECK_RTL_DIR)/sim.log; then \
@@ -78,7 +80,7 @@ xcheck-rtl:
 xcheck-netlist: $(XCHECK_NETLIST)
 	@mkdir -p $(XCHECK_NETLIST_DIR); start=$$(date +%s); status=0; \
 	$(CELL_MODELS_RUN) --netlist $(XCHECK_NETLIST) $(XCHECK_NETLIST_DIR)/cells.v || exit 1; \
-	$(SIM_NETLIST_RUN) tests/xcheck/xcheck_tb.sv $(XCHECK_NETLIST) $(XCHECK_NETLIST_DIR)/cells.v $(MACRO_MODEL) \
+	$(SIM_NETLIST_RUN) $(XCHECK_TB) $(XCHECK_NETLIST) $(XCHECK_NETLIST_DIR)/cells.v $(MACRO_MODEL) \
 	    --top xcheck_tb > $(XCHECK_NETLIST_DIR)/sim.log 2>&1 || status=$$?; \
 	grep -E 'unknown|statuses|ERROR|STATUS' $(XCHECK_NETLIST_DIR)/sim.log | head -n 40; \
 	if [ $$status -ne 0 ] || ! grep -q '^reset check: no unknown output after reset' $(XCHECK_NETLIST_DIR)/sim.log; then \
