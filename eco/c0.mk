@@ -54,15 +54,18 @@ c0-bench: c0-tree
 c0-mutants: c0-tree
 	$(SIGNOFF) run $(C0_CONFIG) --only mutants --out $(C0_SIGNOFF_OUT)_mutants
 
-# Own checks of the final layout, each run whatever the others gave
+# Own checks of the final layout, each run whatever the others gave. The reset checks read
+# the reset bench from the C0 tree, so that the C0 bench patch can give it C0's block ID.
+C0_XCHECK_TB = $(C0_SRC)/tests/xcheck/xcheck_tb.sv
+
 .PHONY: c0-checks
 c0-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(C0_PNR_DIR)/6_final.v SCAN_DIR=build/scan/c0 || status=1; \
 	$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(sort $(wildcard $(C0_SRC)/rtl/*.sv))" \
-	    XCHECK_RTL_DIR=build/xcheck/c0_rtl || status=1; \
+	    XCHECK_TB=$(C0_XCHECK_TB) XCHECK_RTL_DIR=build/xcheck/c0_rtl || status=1; \
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(C0_PNR_DIR)/6_final.v \
-	    XCHECK_NETLIST_DIR=build/xcheck/c0_netlist || status=1; \
+	    XCHECK_TB=$(C0_XCHECK_TB) XCHECK_NETLIST_DIR=build/xcheck/c0_netlist || status=1; \
 	$(MAKE) --no-print-directory check-targets PNR_DIR=$(C0_PNR_DIR) || status=1; \
 	exit $$status
 
