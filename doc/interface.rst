@@ -509,3 +509,115 @@ The write loss of section Resets remains in B0, and a lost clear leaves
 ID reads ``0x52514301`` in both revisions. The block gives software no way to
 tell A0 from B0, so the revision must come from the identification of the
 chip.
+
+Revision C0
+===========
+
+C0 is a base-layer stepping of B0. It keeps B0's ports, pins, register map and
+step table, and bounds the waits that B0 leaves open. Each bound below is
+given once, as the number that verification checks. A0 and B0 behave as the
+sections above state.
+
+ID reads ``0x52514302`` in C0. Bits [7:0] give the base-layer revision, 1 in
+A0 and B0 and 2 in C0, so software can tell C0 from the earlier revisions.
+
+Misses that wait for a way
+--------------------------
+
+A miss that joins the queue without a way waits in a list of its set, in
+arrival order, and only the oldest waiting miss of a set is retried. While a
+set has a waiting miss, no new step takes a way of that set:
+
+* an init to an absent handle of the set is busy, whatever the ways hold
+* a proceed or commit miss of the set joins the queue without a way, and joins
+  the end of the set's list
+
+A miss whose set has none waiting may also join the queue without a way while
+the retry of an older miss is due, and an init that must evict then waits. In
+both cases the outcome is as in section What each step does, and only the time
+changes.
+
+The oldest waiting miss of a set takes a way within 448 cycles of the first
+cycle in which a way of its set may be taken, as long as the way can still be
+taken. Cycles in which no fill slot or no victim buffer is free, or in which
+the status queue or the link output buffer is full, are not counted, because
+the block then waits on its memory port or on its neighbours. If the way stops
+being one that may be taken (a proceed that hits pins it, or a commit to it is
+pending), the count starts again when a way may be taken again. New misses and
+inits, to the same set or to others, never lengthen the wait.
+
+Order at the memory port
+------------------------
+
+Victim write requests still go ahead of fill reads, but a fill read that is
+ready to go waits behind at most 2 write requests, one eviction's pair. A read
+is ready once memory has accepted both write requests of its own handle's
+eviction and every read ahead of it in the fill list has been sent. So a
+stream of evictions can delay a fill read by one eviction and no more.
+
+Bank order
+----------
+
+Each bank takes one requester a cycle. A requester that does not get its bank
+gains priority, so every one gets its bank within a bounded number of cycles.
+In a cycle that is not reserved for a commit's or an init's write, the bank
+goes to the first of these that is present:
+
+#. an update that has lost its bank in 5 cycles
+#. a fill write that has lost its bank in 3 cycles
+#. a step that has lost its bank at least once
+#. a fill write that has lost its bank at least once
+#. an update
+#. a fill write
+#. a step, which also waits while a second update for its bank waits behind
+   the first
+
+A step's priority belongs to that step. The step in the front end and the
+replayed step each keep their own, so a replay for the same bank never takes
+the turn of a step that lost the bank, and the step keeps its turn while the
+replay holds the lookup. A step that wins its bank but cannot act (behind a
+commit write, or with no link or status slot) loses its priority and
+competes afresh in the next cycle.
+
+The bounds, counted from the first cycle in which the requester waits for its
+bank, are:
+
+=========================================  =====================================
+requester                                  cycles in which it loses its bank
+=========================================  =====================================
+update at the head of the update buffer    at most 7
+fill write                                 at most 6, whatever the other traffic
+=========================================  =====================================
+
+With an update offered to a bank in every cycle and no step on it, a fill
+write loses its bank once and is written in the next cycle.
+
+Hit latency
+-----------
+
+A proceed that hits is offered at ``ix_ctx`` five cycles after its transfer
+when nothing waits for its bank, and never later than seven cycles in these
+cases, with an update offered to its bank in every cycle:
+
+* the proceed alone on the bank (6 cycles)
+* behind one, two or three commits to its bank that won the bank after losing
+  it once, sent up to eight cycles before it
+* with one replay of a miss on another bank around its transfer
+
+A reserved slot that falls after the proceed's first lost cycle costs it one
+more cycle, and the proceed then goes first. The limit of seven cycles is not
+a bound on every traffic. With no update waiting, two commits can win a bank
+in back-to-back cycles, and a proceed that arrives with an update then loses
+the bank to the update, to both reserved writes and to a fill write that has
+reached its limit, and is offered after 9 cycles. Each replay that holds the
+lookup stage before a step adds its own cycles, since replays go ahead of new
+steps.
+
+Resets during a wait
+--------------------
+
+A core reset ends every wait. The lists of waiting misses, the priorities and
+the wait counts are cleared with the rest of the ``clk`` domain, and the steps,
+updates and fills that waited are lost as section Resets states. Counting for
+every bound starts again after the reset. An APB reset alone changes no wait
+in the core.

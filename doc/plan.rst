@@ -829,6 +829,143 @@ Power and IR drop scale with the clock: run 17's layout drew 106.1 mW (94.7
 for B0 at 1.0 GHz), with 1.04% IR drop, against a limit of 2% at 6.75 mW a
 macro.
 
+Revision C0
+===========
+
+C0 is B0 with every layer free, built from ``eco/c0/rtl.patch`` on top of the
+B0 patch and laid out anew in the A0 outline at 1.0 GHz. It closes four waits
+that B0 leaves without a bound or with a loose one (design review, R10, R11,
+B0-12 and B0-13) and brings the aging cases of the hit latency back to seven
+cycles. The interface specification, section Revision C0, gives every bound
+as a number. Here we say how each is built and where the numbers come from.
+
+Waiting misses
+--------------
+
+Each queue entry gains a set-first flag, a set-tail flag and a 5-bit pointer
+to the next waiting head of its set, so the heads that wait without a way form
+one list per set in arrival order (224 flops for 32 entries). S1 compares the
+set of the S0 handle with every entry beside the handle compare it already
+makes, and ``set_waiting`` tells the tag unit that the set has a waiting head.
+Only the first of a set's list is a retry candidate. When its retry takes a
+way, the entry it points to becomes the first. A new miss joins the end of
+the list, and an init that would take a way of the set is busy, so the way
+that the retry finds free cannot be taken by anyone else.
+
+Other sets can still take the fill slots and victim buffers that a retry
+needs, so ``retry_due`` is raised while an unblocked candidate waits and the
+back-off has run out. A new miss then joins the queue without a way, and an
+init that must evict stalls. Both last only until the retry is loaded, which
+happens as soon as a fill slot and a victim buffer are free.
+
+The bound counts the cycles after a way of the set may be taken. Once the
+head's set has such a way, the head's retry is the next thing that can take
+it, and it comes after at most one retry or replay of every other queue
+entry, because a failed retry blocks its entry until every waiting head has
+had a turn, and entries born while any entry is blocked are born blocked. One
+retry costs at most 14 cycles: a cycle to load the replay register, up to six
+cycles in S1 (a replay loses its bank in at most five, see below), and the
+seven cycles of back-off after a failure. A replay of a ready entry costs no
+more. So with 32 entries the head takes its way within 32 x 14 = 448 counted
+cycles. Cycles in which the retry waits for a fill slot or a victim buffer, or
+S1 waits for the status queue or the link, are not counted, because memory
+and the neighbours set their length. Back-off cycles are counted. The figure
+is an upper bound and far above what the testbench sees.
+
+Read turn
+---------
+
+``read_turn_q`` is set when the second beat of an eviction enters the request
+register while a fill read is ready, and cleared when a read is sent. While it
+is set, the ready read goes ahead of the next eviction's first beat, though
+never between the two beats of one eviction. A ready read therefore waits for
+the eviction whose first beat has already gone, or for the next one, and
+never behind more than two write requests. One flop and five gates.
+
+Bank aging
+----------
+
+B0's four step-priority flops, one a bank, become two flags, one for the step
+in S0 and one for the replay register, since each source holds one step for
+one bank at a time. A flag is set by any cycle in which its step is in S1 and
+does not get its bank, whether it lost to an update, a fill write, a reserved
+slot or the second skid entry, and cleared when the step gets the bank. The
+S0 flag is kept while a replay holds S1, which closes B0-13. Setting the flag
+on a lost reserved slot is what takes the proceed behind two or three commits
+from 8 cycles to 7. In B0 that proceed lost to a reserved slot, then to an
+update, then to the second reserved slot. In C0 it goes first after the
+first reserved slot.
+
+A step that goes first after every lost slot could starve the updates behind
+a stream of commits, each of which reserves a slot three cycles after its win.
+So the head update counts the cycles in which it loses its bank, and after 5
+it goes ahead of everything but a reserved slot. The fill write counts the
+same way, goes ahead of an update after one lost cycle (which closes B0-12)
+and ahead of an aged step after three. The update's limit of 5 is the smallest
+that keeps a proceed behind commits at 7 cycles. For example, with an update offered in every cycle, three commits win
+the bank in cycles 4 and 6 after losing it once, and reserve cycles 5, 7 and 9
+(the first commit won in cycle 2). A proceed transferred in cycle 6 is looked up
+in cycle 7:
+
+=====  ==========================  ==============  ===========================
+cycle  bank goes to                update count    proceed
+=====  ==========================  ==============  ===========================
+4      second commit (aged)        0
+5      reserved (first commit)     1
+6      third commit (aged)         2
+7      reserved (second commit)    3               first lookup, loses
+8      proceed (aged)              4               wins, 6 cycles in all
+9      reserved (third commit)     5, first
+10     update                      5, first
+=====  ==========================  ==============  ===========================
+
+The update count is the value that the grant reads in that cycle. With a limit
+of 4 the update would be first in cycle 8, and the proceed would lose again in
+cycles 8 and 9 and take 8 cycles. The fill's limit of 3 is the smallest at
+which a proceed with no replay ahead of it loses its bank in at most 4 cycles
+of any traffic (with limits of 2 and 1 it loses 5 and 6), and a larger limit
+only lengthens the fill's wait. These figures come from an exhaustive search
+of one bank's grant, ``model/grant.py``, which ``make -C model grant`` runs.
+
+The bounds follow from the order. While an update or a fill waits, at most two
+steps can win the bank in a row, an aged replay and then the aged step in S0
+that it held back, because a new step in S1 has no priority yet. So at most two
+reserved slots are pending when the update reaches its limit, and the update
+loses its bank in at most 5 + 2 = 7 cycles. The fill write becomes first after
+3 lost cycles, and then loses only to those two reserved slots and once to an
+update at its limit, at most 6 cycles in all. A step in S1 that has lost once
+loses again only to a reserved slot, an update at its limit or a fill at its
+limit. A replay loses its bank in at most 5 cycles. The pipeline model checks
+these bounds as invariants on wait counters (section Protocol models).
+
+The write data select still sees only signals that are registered at the
+start of S1. The two flags, both counts, the presence bits and the token
+registers all are, so the grant keeps its place in the S1 budget.
+
+Size and timing
+---------------
+
+Run 19 is the first placement of C0:
+
+==============================  ==============  ==============
+figure                          A0              C0
+==============================  ==============  ==============
+cells after synthesis           48,102          49,526
+registers after synthesis       17,859          18,087
+cell area at the floorplan      9,596.9 um2     9,760.6 um2
+utilization at the floorplan    55.99%          56.40%
+setup slack at placement (SS)   +78.1 ps        +60.8 ps
+S1 loop (tag class) at SS       +78.1 ps        +67.7 ps
+==============================  ==============  ==============
+
+C0 adds 1,424 cells and 164 um2, of which about 230 registers. They fit the
+outline at 56%, since the floorplan check allows 55.5 to 56.5% and C0 reads
+56.40%, 0.10 points inside the band. A change that adds more than about
+40 um2 of cells would need a wider core, which would move the outline fixed
+at RTL freeze. The S1 loop loses about 10 ps at placement, from the set
+compare and the wider grant, and the worst path of C0 is now the memory
+request address (+60.8 ps).
+
 Protocol models
 ===============
 

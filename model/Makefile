@@ -32,7 +32,7 @@ pipeline.3_CHECK := read returns a context other than the last one written
 pipeline.4_CHECK := each fill waits in a way of its own
 pipeline.5_CHECK := fill read overtakes the eviction's writes
 
-.PHONY: all variants clean $(MODELS) $(VARIANTS)
+.PHONY: all variants grant grant-break clean $(MODELS) $(VARIANTS)
 
 all: $(MODELS)
 
@@ -61,6 +61,15 @@ $(VARIANTS): | $(BUILD)
 	timeout $(LIMIT) $(BUILD)/$@ > $(BUILD)/$@.log 2>&1; test $$? -eq 1
 	grep -F "$($@_CHECK)" $(BUILD)/$@.log
 	grep -E "states, " $(BUILD)/$@.log
+
+# Exhaustive search of one bank's grant in revision C0, and a grant without step aging
+# that must fail it
+grant:
+	timeout $(LIMIT) python3 grant.py
+
+grant-break: | $(BUILD)
+	timeout $(LIMIT) python3 grant.py --break > $(BUILD)/grant-break.log 2>&1; test $$? -eq 1
+	grep -F "EXCEEDS" $(BUILD)/grant-break.log
 
 clean:
 	rm -rf $(BUILD)
