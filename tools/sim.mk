@@ -225,3 +225,46 @@ test-check-fill-target:
 
 fill-target-broken:
 	$(call fill_target_runs,$(FILL_BROKEN)/rtl,$(FILL_BROKEN)/check,design.json)
+
+# The C0 bench on the B0 RTL. B0 leaves open the waits that C0 bounds, so each run listed
+# here must fail, and print each of its messages: RUN|MESSAGE;MESSAGE, with the run's
+# plusargs less their plus signs. The B0-13 case (review_replay_same_bank) is not listed,
+# because on B0 its fill is not written while the updates last, so no replay meets the
+# proceed there.
+C0_ON_B0 ?= build/c0_bench_on_b0
+C0_ON_B0_PATCHES ?= eco/b0/rtl.patch eco/b0/tb.patch eco/c0/tb.patch
+C0_ON_B0_RUNS = \
+    'test=pinned|fill read of handle 0x[0-9a-f]* while the older miss;has waited 449 cycles for a way' \
+    'test=evict_fill|fill read of handle 0x[0-9a-f]*, ready since its miss was looked up, waits behind a write request more than 2' \
+    'test=hazards|a proceed behind 2 commits took 8 cycles, the limit is 7;no context for the proceed that waits for the fill' \
+    'test=cases case=review_waiting_miss_starved.txt|fill read of handle 0x138 while the older miss of handle 0x038;miss of handle 0x038 has waited 449 cycles' \
+    'test=cases case=review_fill_read_behind_victims.txt|fill read of handle 0x03f, ready since its miss was looked up, waits behind a write request more than 2' \
+    'test=cases case=review_fill_write_beside_updates.txt|no context for the proceed that waits for the fill of handle 0x008' \
+    'test=cases case=review_aging_behind_commits.txt|reached the link after 8 cycles' \
+    'test=workload|APB read of 0x000 gave 0x52514301, expected 0x52514302'
+
+.PHONY: test-c0-bench-on-b0
+test-c0-bench-on-b0:
+	@[ -f eco/c0/tb.patch ] || { echo "test-c0-bench-on-b0: eco/c0/tb.patch is missing"; exit 1; }; \
+	mkdir -p $(C0_ON_B0); \
+	$(PYTHON) scripts/b0_tree.py $(C0_ON_B0)/src $(foreach patch,$(C0_ON_B0_PATCHES),--patch $(patch)) \
+	    > $(C0_ON_B0)/tree.log 2>&1 || { cat $(C0_ON_B0)/tree.log; exit 1; }; \
+	mkdir -p $(C0_ON_B0)/check; rm -f $(C0_ON_B0)/check/*.log; passed=0; failed=0; \
+	files="$$($(B0_AGING_LIST) $(C0_ON_B0)/src/design.json files)" || exit 1; \
+	for entry in $(C0_ON_B0_RUNS); do \
+	    args=$${entry%%|*}; messages=$${entry#*|}; name=$$(echo "$$args" | tr ' =' '__'); \
+	    $(SIM_RUN) --cache $(C0_ON_B0)/cache $$files $(C0_ON_B0)/src/$(MACRO_MODEL) $(C0_ON_B0)/src/tb/models/icg_cell.sv \
+	        --top rqc_tb $$(echo "+$$args" | sed 's/ / +/g') > $(C0_ON_B0)/check/$$name.log 2>&1; \
+	    if ! grep -q '^BENCH FAIL' $(C0_ON_B0)/check/$$name.log; then \
+	        echo "$$args: the C0 bench did not fail on the B0 RTL"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    while [ -n "$$messages" ]; do \
+	        message=$${messages%%;*}; [ "$$message" = "$$messages" ] && messages= || messages=$${messages#*;}; \
+	        if grep -q -- "$$message" $(C0_ON_B0)/check/$$name.log; then \
+	            echo "$$args: failed as expected: $$(grep -m1 -- "$$message" $(C0_ON_B0)/check/$$name.log)"; passed=$$((passed + 1)); \
+	        else \
+	            echo "$$args: failed without '$$message'"; grep -m3 'ERROR' $(C0_ON_B0)/check/$$name.log; failed=$$((failed + 1)); \
+	        fi; \
+	    done; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
