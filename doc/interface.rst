@@ -334,7 +334,7 @@ Registers:
 =======  ===============  ======  ==========  ======================================
 offset   name             access  reset       meaning
 =======  ===============  ======  ==========  ======================================
-0x000    ID               RO      0x52514301  block identifier
+0x000    ID               RO      0x52514301  block identifier (0x52514302 in C0)
 0x004    CTX_BASE_LO      RW      0           [31:6] CTX_BASE bits 31:6; [5:0] read 0
 0x008    CTX_BASE_HI      RW      0           [7:0] CTX_BASE bits 39:32; [31:8] read 0
 0x00C    STATUS           RO/W1C  0           [0] UPD_ERR, [1] EVICT_HIT, [7:2] zero,
@@ -532,6 +532,10 @@ set has a waiting miss, no new step takes a way of that set:
 * a proceed or commit miss of the set joins the queue without a way, and joins
   the end of the set's list
 
+Both are decided at the step's lookup, not at its transfer. An init that waits
+in the front end while replays or retries hold the lookup stage can therefore
+find the set free again and take a way.
+
 A miss whose set has none waiting may also join the queue without a way while
 the retry of an older miss is due, and an init that must evict then waits. In
 both cases the outcome is as in section What each step does, and only the time
@@ -560,6 +564,8 @@ Bank order
 
 Each bank takes one requester a cycle. A requester that does not get its bank
 gains priority, so every one gets its bank within a bounded number of cycles.
+A cycle that is reserved for a write counts as lost for every requester that
+waits in it.
 In a cycle that is not reserved for a commit's or an init's write, the bank
 goes to the first of these that is present:
 
@@ -589,8 +595,9 @@ update at the head of the update buffer    at most 7
 fill write                                 at most 6, whatever the other traffic
 =========================================  =====================================
 
-With an update offered to a bank in every cycle and no step on it, a fill
-write loses its bank once and is written in the next cycle.
+With an update offered to a bank in every cycle, and no step or reserved slot
+on that bank while the fill write waits, the fill write loses its bank once and
+is written in the next cycle.
 
 Hit latency
 -----------
