@@ -612,7 +612,11 @@ cases, with an update offered to its bank in every cycle:
 * with one replay of a miss on another bank around its transfer
 
 A reserved slot that falls after the proceed's first lost cycle costs it one
-more cycle, and the proceed then goes first. The limit of seven cycles is not
+more cycle, and the proceed then goes first. A replay for the proceed's own
+bank that takes the lookup stage while the proceed waits costs it two cycles,
+its own and one that the replay may lose to an update, so the proceed is then
+offered within 8 cycles. It keeps its turn and loses no further cycle to an
+update. The limit of seven cycles is not
 a bound on every traffic. With no update waiting, two commits can win a bank
 in back-to-back cycles, and a proceed that arrives with an update then loses
 the bank to the update, to both reserved writes and to a fill write that has

@@ -94,3 +94,28 @@ built = "build/c0_views/rqc.lef"
 [[rebuilt]]
 committed = "views/c0/rqc_*.lib"
 built = "build/c0_views/rqc_*.lib"
+
+# Bounds of revision C0 (doc/interface.rst, section Revision C0), measured by the bench
+[[goal]]
+figure = "bench_max_waiting_miss_cycles"
+max = 448
+
+[[goal]]
+figure = "bench_max_fill_read_wait_beats"
+max = 2
+
+[[goal]]
+figure = "bench_max_fill_write_wait_cycles"
+max = 1
+
+[[goal]]
+figure = "bench_max_replay_same_bank_latency_cycles"
+max = 8
+
+[[goal]]
+figure = "bench_max_aging_slot_latency_cycles"
+max = 7
+
+[[goal]]
+figure = "bench_max_aging_slot_more_latency_cycles"
+max = 7
