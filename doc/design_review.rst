@@ -292,27 +292,40 @@ mutant   change                                      outcome      evidence
                                                                   check does not depend on the term, in
                                                                   four parts joined by hand, each seen
                                                                   to fail on a planted fault
-7        clock of one replay-queue entry's gate      open         the equivalence checker gave no answer
-         inverted                                                 (exit 2); the gate opens only while the
-                                                                  entry is invalid and every reader is
-                                                                  masked by its valid bit, so only
-                                                                  half-cycle timing and scan shift
-                                                                  change, which no cycle-based check sees
+7        clock of one replay-queue entry's gate      proved       the equivalence checker gave no answer
+         inverted                                    unable to    (exit 2); ``check_entry_gate.sh``
+                                                     change an    proves by k-induction on a miter of
+                                                     output       ``rqc_evict_fill`` against its mutated
+                                                                  copy, with both clock edges modelled,
+                                                                  that every output is equal at every
+                                                                  step, between edges too; seen to fail
+                                                                  on two planted faults. Half-cycle
+                                                                  timing and scan shift still change
+13       reset write of one set's pseudo-LRU bits    proved       ``check_plru_reset.sh`` on ``rqc_tag``
+         sent to another bank (B0, run 14)           unable to    of A0 and B0, under the fill-target
+                                                     change an    assumption, which ``check_fill_list.sh``
+                                                     output,      proves on ``rqc_tag`` with
+                                                     given the    ``rqc_evict_fill``; each seen to fail
+                                                     memory's     on planted faults
+                                                     protocol
 =======  ==========================================  ===========  =====================================
 
 The checker of the proofs is seen to fail on mutant 3, which it finds not
-equivalent at the stack macro's ``wd_in[48]``. Mutant 13 (the reset write of
-one set's pseudo-LRU bits sent to another bank) was set aside in run 09 and
-survives in later draws, among them run 14 on the B0 RTL. A set's bits are
-read for a victim only when every way of the set is in use, and every way is
-touched when a step takes it, so both bits are rewritten before they are read.
-``tests/cases/mutants/check_plru_reset.sh`` proves this by k-induction on
-``rqc_tag`` of A0 and of B0, assuming that a fill writes a way that is
-filling; ``make check-fill-target`` asserts that assumption in the bench runs
-of both revisions, and the script and the assertion are each seen to fail on a
-planted fault (``tests/cases/mutants/README.rst``, section Mutant 013). The
-mutant is therefore unable to change an output as far as that assumption
-holds, which simulation checks and no proof does.
+equivalent at the stack macro's ``wd_in[48]``. Mutant 13 was set aside in run
+09 and survives in later draws, among them run 14 on the B0 RTL. A set's bits
+are read for a victim only when every way of the set is in use, and every way
+is touched when a step takes it, so both bits are rewritten before they are
+read. ``check_plru_reset.sh`` proves this by k-induction on ``rqc_tag``,
+assuming that a fill writes a way that is filling. ``check_fill_list.sh``
+proves that assumption by k-induction on ``rqc_tag`` and ``rqc_evict_fill``
+joined as in ``rqc``, for A0 and B0, at full size, with the fill list and the
+fill buffer tied to the ways they name. It assumes that the S0 register holds
+the decodes of its handle, which its part ``s0`` proves, that the update's
+selects have at most one bit set, which ``check_upd_valid.sh`` proves, and that
+memory answers each read with two beats in order and sends no other beat, the
+memory port's contract, which no proof covers. Each script is seen to fail on
+planted faults, and ``make check-fill-target`` still asserts the same target
+in the bench runs (Mutants, sections Mutant 013 and Fill target).
 
 Review of revision B0
 =====================
