@@ -287,3 +287,93 @@ test-c0-bench-on-b0:
 	    done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Revision C0 bench with the bound checkers of tests/bounds bound into the design. They reach
+# inside the design, which the sign-off bench must not do, so only these targets compile
+# them. Every run must pass with no bound exceeded, and each bound must have seen events in
+# some run. A run's figures come from its summary line as NAME|WORST|EVENTS.
+C0_BOUND_DIR ?= build/c0_bounds
+C0_BOUND_CHECKERS = tests/bounds/rqc_c0_bounds_pkg.sv tests/bounds/rqc_c0_grant_check.sv tests/bounds/rqc_c0_wait_check.sv
+C0_BOUND_NAMES = waiting miss|miss order|fill read|update|fill write|replay|lost step|lost step after a replay
+C0_BOUND_FIGURES = sed -n 's/^rqc_c0_bounds: worst\/limit (events): \(.*\);.*/\1/p' | tr ',' '\n' | \
+    sed -n -E 's/^ *([a-z ]*[a-z]) ([0-9]+)[^(]*\(([0-9]+).*/\1|\2|\3/p'
+
+# Tree, log folder, checker files
+define c0_bound_runs
+	@mkdir -p $(2); rm -f $(2)/*.log $(2)/figures.txt; start=$$(date +%s); failed=0; runs=0; \
+	files="$$($(B0_AGING_LIST) $(1)/design.json files)" && $(B0_AGING_LIST) $(1)/design.json runs > $(2)/runs.txt || exit 1; \
+	[ -s $(2)/runs.txt ] || { echo "c0-bound-check: no runs in $(1)/design.json"; exit 1; }; \
+	while read -r args; do \
+	    name=$$(echo "$$args" | tr -d '+' | tr ' =' '__'); runs=$$((runs + 1)); status=0; \
+	    $(SIM_RUN) --cache $(2)/cache $$files $(1)/$(MACRO_MODEL) $(1)/tb/models/icg_cell.sv $(3) \
+	        --top rqc_tb $$args > $(2)/$$name.log 2>&1 || status=$$?; \
+	    summary=$$(grep -m1 '^rqc_c0_bounds: worst' $(2)/$$name.log); \
+	    grep '^rqc_c0_bounds: worst' $(2)/$$name.log | $(C0_BOUND_FIGURES) >> $(2)/figures.txt; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2)/$$name.log && ! grep -q 'BENCH FAIL' $(2)/$$name.log && \
+	            echo "$$summary" | grep -q ', 0 failures$$'; then \
+	        echo "$$args: pass"; \
+	    else \
+	        echo "$$args: FAILED (exit $$status)"; grep -m 8 -E 'rqc_c0_bounds: cycle|ERROR|BENCH FAIL' $(2)/$$name.log; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	    echo "    $${summary:-no summary line from the checkers}"; \
+	done < $(2)/runs.txt; \
+	awk -F'|' -v names='$(C0_BOUND_NAMES)' ' \
+	    { events[$$1] += $$3; if (!($$1 in worst) || $$2 + 0 > worst[$$1]) worst[$$1] = $$2 + 0 } \
+	    END { missing = 0; count = split(names, list, "|"); \
+	          for (i = 1; i <= count; i++) { name = list[i]; \
+	              if (events[name] + 0 == 0) { printf "%s: no events in any run\n", name; missing++ } \
+	              else printf "%s: worst %d in %d events\n", name, worst[name], events[name] } \
+	          exit missing != 0 }' $(2)/figures.txt; unseen=$$?; \
+	echo "c0-bound-check: $$((runs - failed)) of $$runs runs passed on $(1) in $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ] && [ $$unseen -eq 0 ]
+endef
+
+.PHONY: c0-bound-check test-c0-bound-check
+c0-bound-check: c0-tree
+	$(call c0_bound_runs,$(C0_SRC),$(C0_BOUND_DIR)/check,$(C0_BOUND_CHECKERS))
+
+# The checkers on the C0 bench with the B0 RTL, which leaves open the waits that C0 bounds,
+# and on a C0 copy whose failed retries block their entries for good. Each listed run must
+# fail with the checker's message: TREE|RUN|MESSAGE, with the run's plusargs less their plus
+# signs. B0 keeps no list of waiting heads, so there every waiting head counts as the first
+# of its set (RQC_BOUNDS_B0).
+C0_BOUND_B0 = $(C0_BOUND_DIR)/on_b0
+C0_BOUND_STUCK = $(C0_BOUND_DIR)/stuck_retry
+C0_BOUND_CASES = \
+    'on_b0|test=cases case=review_fill_write_beside_updates.txt|the fill write for bank [0-3] has lost its bank in 7 cycles running, the limit is 6' \
+    'on_b0|test=reset_apb|B0-13: .* to an update (first in cycle [0-9]*), [1-9][0-9]* replays for bank [0-3] won the bank after that' \
+    'on_b0|test=pinned|a new step of handle 0x061 took a way while the miss of handle 0x021' \
+    'on_b0|test=evict_fill|a ready fill read has waited behind 3 victim write requests, the limit is 2' \
+    'stuck_retry|test=pinned|the waiting miss of handle 0x021 (entry 0, cycle [0-9]*) has had a way of its set open in 449 counted cycles'
+
+test-c0-bound-check:
+	@mkdir -p $(C0_BOUND_B0) $(C0_BOUND_STUCK) $(C0_BOUND_DIR)/test; rm -f $(C0_BOUND_DIR)/test/*.log; \
+	$(PYTHON) scripts/b0_tree.py $(C0_BOUND_B0)/src $(foreach patch,$(C0_ON_B0_PATCHES),--patch $(patch)) \
+	    > $(C0_BOUND_B0)/tree.log 2>&1 || { cat $(C0_BOUND_B0)/tree.log; exit 1; }; \
+	$(PYTHON) scripts/b0_tree.py $(C0_BOUND_STUCK)/src $(foreach patch,$(C0_PATCHES),--patch $(patch)) \
+	    > $(C0_BOUND_STUCK)/tree.log 2>&1 || { cat $(C0_BOUND_STUCK)/tree.log; exit 1; }; \
+	perl -0pi -e 's/\n\s*if \(!\(\|retry_open\)\) begin\s*entry_blocked_q\[i\] <= 1.b0;\s*end//' \
+	    $(C0_BOUND_STUCK)/src/rtl/rqc_evict_fill.sv; \
+	! grep -q 'if (!(|retry_open))' $(C0_BOUND_STUCK)/src/rtl/rqc_evict_fill.sv || \
+	    { echo "test-c0-bound-check: the release of blocked entries was not found in rqc_evict_fill.sv"; exit 1; }; \
+	passed=0; failed=0; \
+	for entry in $(C0_BOUND_CASES); do \
+	    tree=$${entry%%|*}; rest=$${entry#*|}; args=$${rest%%|*}; message=$${rest#*|}; \
+	    name=$$tree-$$(echo "$$args" | tr ' =' '__'); log=$(C0_BOUND_DIR)/test/$$name.log; \
+	    defines=; [ $$tree = on_b0 ] && defines=+define+RQC_BOUNDS_B0; \
+	    files="$$($(B0_AGING_LIST) $(C0_BOUND_DIR)/$$tree/src/design.json files)" || exit 1; \
+	    $(SIM_RUN) --cache $(C0_BOUND_DIR)/$$tree/cache $$defines $$files $(C0_BOUND_DIR)/$$tree/src/$(MACRO_MODEL) \
+	        $(C0_BOUND_DIR)/$$tree/src/tb/models/icg_cell.sv $(C0_BOUND_CHECKERS) \
+	        --top rqc_tb $$(echo "+$$args" | sed 's/ / +/g') > $$log 2>&1; status=$$?; \
+	    found=$$(grep -m1 -- "rqc_c0_bounds: cycle [0-9]*: .*$$message" $$log); \
+	    if [ $$status -eq 0 ] && ! grep -q 'rqc_c0_bounds: cycle' $$log; then \
+	        echo "$$tree $$args: the checkers passed"; failed=$$((failed + 1)); \
+	    elif [ -n "$$found" ]; then \
+	        echo "$$tree $$args: failed as expected: $${found#*rqc_c0_bounds: }"; passed=$$((passed + 1)); \
+	    else \
+	        echo "$$tree $$args: failed without '$$message'"; grep -m3 -E 'rqc_c0_bounds: cycle|ERROR' $$log; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
