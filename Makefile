@@ -49,6 +49,25 @@ define run_stage
 	fi
 endef
 
+# Proofs of mutants 7 and 13 with SymbiYosys, outside CI (Mutants, sections Mutant 007 and
+# Mutant 013): the miter of the replay queue entry gate, and the fill list of A0 and B0 that
+# proves the fill-target assumption which check-fill-target asserts. The test targets plant
+# faults that each part must be seen to fail on.
+MUTANT_PROOF_DIR ?= build/mutant_proofs
+
+.PHONY: check-entry-gate test-check-entry-gate check-fill-list test-check-fill-list
+check-entry-gate:
+	tests/cases/mutants/check_entry_gate.sh $(MUTANT_PROOF_DIR)/entry_gate
+
+test-check-entry-gate:
+	tests/cases/mutants/check_entry_gate.sh --break $(MUTANT_PROOF_DIR)/entry_gate_break
+
+check-fill-list: b0-tree
+	tests/cases/mutants/check_fill_list.sh $(B0_SRC)/rtl $(MUTANT_PROOF_DIR)/fill_list
+
+test-check-fill-list: b0-tree
+	tests/cases/mutants/check_fill_list.sh --break $(B0_SRC)/rtl $(MUTANT_PROOF_DIR)/fill_list_break
+
 # Protocol models, outside CI (needs the Debian package rumur)
 .PHONY: model model-variants
 model:
