@@ -1,32 +1,40 @@
 #!/usr/bin/env bash
-# Proves with SymbiYosys that mutant 106 cannot change upd_ok: on rqc_tag, that a way
-# that is not valid holds a fetch count of zero, given selects with at most one bit
-# set; on the step front end, the replay register and the update registers, that
-# their selects have at most one bit set while valid.
-# Usage: check_upd_valid.sh [--break] WORK_DIR
+# Proves with SymbiYosys that mutant 106 (108 of the C0 run) cannot change upd_ok: on
+# rqc_tag, that a way that is not valid holds a fetch count of zero, given selects with
+# at most one bit set; on the step front end, the replay register and the update
+# registers, that their selects have at most one bit set while valid.
+# Usage: check_upd_valid.sh [--break] [--rtl RTL_DIR] WORK_DIR
+# RTL_DIR is rtl by default; give a revision's tree, such as build/c0/src/rtl, for its RTL.
 # With --break each part gets a fault of its own, and every part must fail.
 set -euo pipefail
 
+usage="usage: check_upd_valid.sh [--break] [--rtl RTL_DIR] WORK_DIR"
 broken=0
-if [ "${1:-}" = "--break" ]; then
-    broken=1
-    shift
-fi
-work=${1:?usage: check_upd_valid.sh [--break] WORK_DIR}
+rtl=rtl
+while [ $# -gt 0 ]; do
+    case $1 in
+        --break) broken=1; shift ;;
+        --rtl) rtl=${2:?$usage}; shift 2 ;;
+        -*) echo "$usage" >&2; exit 2 ;;
+        *) break ;;
+    esac
+done
+work=${1:?$usage}
 here=$(cd "$(dirname "$0")" && pwd)
 tasks=(tag step_fe evict_fill top)
 
+[ -f "$rtl/rqc_tag.sv" ] || { echo "check_upd_valid.sh: no rqc_tag.sv in $rtl" >&2; exit 2; }
 mkdir -p "$work"
 work=$(cd -P "$work" && pwd)
 rm -rf "$work"/upd_valid_*
-cp rtl/*.sv tb/models/icg_cell.sv "$here"/rqc_*_props.sv "$here"/upd_valid.sby "$work/"
+cp "$rtl"/*.sv tb/models/icg_cell.sv "$here"/rqc_*_props.sv "$here"/upd_valid.sby "$work/"
 
 # One fault for each part: an update writes the count of a way that is not valid, and
 # the three set decoders give more than one bit
 break_rtl() {
     local file=$1 from=$2 to=$3
     sed -i "s/$from/$to/" "$work/$file"
-    if cmp -s "rtl/$file" "$work/$file"; then
+    if cmp -s "$rtl/$file" "$work/$file"; then
         echo "check_upd_valid.sh: the fault found nothing to change in $file" >&2
         exit 2
     fi
