@@ -72,6 +72,9 @@ job fast-early 6 fast-flow fast-early "signoff_partial signoff/rqc_fast.toml --e
 job c0-flow 8 - c0-flow "make c0-ci-flow SYNTH_THREADS=8 PNR_THREADS=8"
 job c0-function 7 c0-flow c0-function "signoff_partial signoff/rqc_c0.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_c0_function"
 job c0-early 6 c0-flow c0-early "signoff_partial signoff/rqc_c0.toml --early build/pnr_c0/3_place.def -j 6 --out build/signoff/ci_c0_early"
+# The bound checkers in the twelve C0 runs, their failure on the B0 RTL, and the C0 bench on
+# the B0 RTL; -o keeps them from rebuilding the C0 tree that the other C0 jobs read
+job c0-bounds 2 c0-flow c0-bounds "make -o c0-tree c0-bound-check test-c0-bound-check test-c0-bench-on-b0 SIM_THREADS=2"
 
 declare -A state pid_of
 for name in "${names[@]}"; do
