@@ -338,6 +338,52 @@ Since the outline, floorplan and spare grid are A0's, the grade keeps spare
 groups within 25 um of every instance and the hook flops on ungated leaves,
 and it can take metal-only fixes of its own later.
 
+Revision C0
+===========
+
+C0 is a base-layer stepping of B0 at 1.0 GHz for the next tapeout of the
+1.0 GHz part. It is laid out anew from the same scripts in the A0 outline, so
+it drops into the same slot: its abstract (``views/c0/rqc.lef``) equals the A0
+one in every line but the first, which names the make target and database it
+came from. Pins, edges, layers, obstructions, supply straps, port budgets,
+resets and scan chains are A0's. What differs at the ports and registers, all
+of it in the interface specification, section Revision C0:
+
+* ID reads ``0x52514302`` (``0x52514301`` in A0 and B0), so software can tell
+  C0 apart.
+* An init to an absent handle is busy while a proceed or commit miss of its
+  set waits for a way. Software that retries busy inits needs no change, but
+  the busy rate rises in sets that miss often.
+* Misses that wait for a way are served per set in arrival order, and fill
+  reads no longer wait behind a whole stream of evictions. Both change only
+  the time of a status, never its outcome.
+* Each bank's requesters age, so an update, a fill write or a step gets its
+  bank within a few cycles whatever the other traffic. Updates no longer keep
+  every second cycle of a bank behind a stream of commits: the head update
+  loses its bank in at most 7 cycles instead.
+
+The C0 sign-off run of run 20 gives these figures against B0's of run 18:
+
+==========================  ==================================  =====================================
+item                        B0 (run 18)                         C0 (run 20)
+==========================  ==================================  =====================================
+setup at SS, hold at FF     +33.9 ps, +13.1 ps                  +40.7 ps, +5.7 ps
+port skew at SS             18.2 ps (limit 50)                  24.6 ps (limit 50)
+clock latency at SS, mean   255 ps                              275 ps
+power at the workload       94.7 mW                             95.0 mW
+IR drop inside the block    0.71%                               0.68%, limit 2%
+cells after synthesis       48,102 (A0's netlist)               49,526
+timing views                ``views/``, ``build/b0_views``      ``views/c0/``, ``build/c0_views``
+==========================  ==================================  =====================================
+
+The port timing differs from B0's, since C0's cells and clock tree are its
+own: take its arcs from its own models. Its hold margin at FF is the smallest
+of the configurations, on the memory response inputs into the fill buffer,
+so a top that adds hold on those inputs should read it from C0's fast-corner
+model. C0's spare grid is A0's and its focus groups follow its own hook flops,
+so C0 can take metal-only fixes of its own; B0's spare list does not apply to
+it. The speed grade keeps B0's function in this release.
+
 Rebuilding
 ==========
 
@@ -348,17 +394,18 @@ Tools notes of the ``tools`` folder.
 ==========================  ==================================================
 target                      result
 ==========================  ==================================================
-``make``                    the hand-off views of A0, B0 and the 1.125 GHz
-                            grade, each built as the rows below say
+``make``                    the hand-off views of A0, B0, the 1.125 GHz
+                            grade and C0, each built as the rows below say
 ``make gds``                A0 layout and GDS in ``build/pnr``
 ``make views``              A0 hand-off views in ``build/views``
 ``make views-commit``       the A0 abstract and timing models copied to
                             ``views/``
-``make signoff``            the three layouts and their views, the sign-off
+``make signoff``            the four layouts and their views, the sign-off
                             of A0, then of B0, then of the 1.125 GHz grade,
-                            and the own checks (base-layer comparison,
-                            equivalence proofs of the three final netlists,
-                            scan shift, reset checks, targets, spare list);
+                            then of C0, and the own checks (base-layer
+                            comparison, equivalence proofs of the four final
+                            netlists, scan shift, reset checks, targets,
+                            spare list);
                             one sign-off run peaks near 24 GB, so they do
                             not run side by side on a 48 GB machine
 ``make b0-gds``             B0 layout and GDS in ``build/pnr_b0``, made from
@@ -375,4 +422,10 @@ target                      result
 ``make fast-views-commit``  its abstract and timing models copied to
                             ``views/fast/``
 ``make signoff-fast``       its sign-off run, equivalence proof and own checks
+``make c0-gds``             revision C0's layout and GDS in ``build/pnr_c0``,
+                            from its own synthesis of the C0 sources
+``make c0-views``           its hand-off views in ``build/c0_views``
+``make c0-views-commit``    its abstract and timing models copied to
+                            ``views/c0/``
+``make signoff-c0``         its sign-off run, equivalence proof and own checks
 ==========================  ==================================================

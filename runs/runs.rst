@@ -27,6 +27,8 @@ run  stage reached   WAYS     WNS        TNS       hold WNS   overflow  DRC  cel
 16   sign-off (11)   3        +19.3 (6)  0         +12.0 (6)  440 (1)   0    10,749
 17   sign-off (12)   3        +24.6 (6)  0         +11.9 (6)  415 (1)   0    10,791
 18   release (13)    3        +24.6 (6)  0         +11.9 (6)  415 (1)   0    10,791
+19   GDS (14)        3        +32.5      0         +11.0      302 (1)   0    10,792
+20   sign-off (15)   3        +40.7 (6)  0         +5.7 (6)   302 (1)   0    10,792
 ===  ==============  =======  =========  ========  =========  ========  ===  =============
 
 (1) gcell edges over the router's derated capacity (25% below the real one);
@@ -46,7 +48,10 @@ figures are the grade's. (12) A0, B0 and ``rqc_fast`` from a clean checkout,
 with the record; the figures are the grade's (output cones in SLVT), and A0's
 and B0's equal runs 12 and 14. (13) ``make signoff`` from a clean checkout of
 e4c3561, then ``--release`` on all three on that build; the figures are the
-grade's, and every figure of the three equals run 17's.
+grade's, and every figure of the three equals run 17's. (14) revision C0,
+first layout, in the working folder; the figures are the flow's. (15) C0 on
+run 19's layout, in the working folder, before its record existed: every check
+passed but the record.
 
 Runs 02 to 04 still carried the combinational APB read path, which set their
 WNS; the ``clk`` domain met by +75 ps and more.
