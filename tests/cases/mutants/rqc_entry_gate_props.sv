@@ -83,6 +83,10 @@ module rqc_entry_gate_miter #(
     for (genvar copy = 0; copy < 2; copy++) begin : g_copy
         logic                  queue_match;
         logic                  victim_match;
+`ifdef RQC_C0
+        logic                  set_waiting;
+        logic                  retry_due;
+`endif
         logic                  replay_valid_q;
         logic                  replay_alloc_q;
         logic                  replay_commit;
@@ -120,6 +124,10 @@ module rqc_entry_gate_miter #(
         .s0_handle         (s0_handle),
         .queue_match       (g_copy[0].queue_match),
         .victim_match      (g_copy[0].victim_match),
+`ifdef RQC_C0
+        .set_waiting       (g_copy[0].set_waiting),
+        .retry_due         (g_copy[0].retry_due),
+`endif
         .enqueue           (enqueue),
         .enqueue_commit    (enqueue_commit),
         .enqueue_tag       (enqueue_tag),
@@ -176,6 +184,10 @@ module rqc_entry_gate_miter #(
         .s0_handle         (s0_handle),
         .queue_match       (g_copy[1].queue_match),
         .victim_match      (g_copy[1].victim_match),
+`ifdef RQC_C0
+        .set_waiting       (g_copy[1].set_waiting),
+        .retry_due         (g_copy[1].retry_due),
+`endif
         .enqueue           (enqueue),
         .enqueue_commit    (enqueue_commit),
         .enqueue_tag       (enqueue_tag),
@@ -242,7 +254,11 @@ module rqc_entry_gate_miter #(
         `RQC_SAME_OUTPUT(fill_state_q) && `RQC_SAME_OUTPUT(fill_stack_q) &&
         `RQC_SAME_OUTPUT(mem_req_valid_q) && `RQC_SAME_OUTPUT(mem_req_write_q) &&
         `RQC_SAME_OUTPUT(mem_req_addr) && `RQC_SAME_OUTPUT(mem_req_data_q) &&
-        `RQC_SAME_OUTPUT(mem_rsp_ready_q);
+        `RQC_SAME_OUTPUT(mem_rsp_ready_q)
+`ifdef RQC_C0
+        && `RQC_SAME_OUTPUT(set_waiting) && `RQC_SAME_OUTPUT(retry_due)
+`endif
+        ;
 
     always_comb begin
         entries_same = 1'b1;
@@ -267,7 +283,12 @@ module rqc_entry_gate_miter #(
         `RQC_SAME(rsp_beat_q) && `RQC_SAME(fill_valid_q) && `RQC_SAME(mem_rsp_ready_q) &&
         `RQC_SAME(fill_state_q) && `RQC_SAME(fill_handle_q) && `RQC_SAME(fill_way_q) &&
         `RQC_SAME(fill_bank_oh_q) && `RQC_SAME(fill_set_oh_q) && `RQC_SAME(fill_way_oh_q) &&
-        `RQC_SAME(fill_stack_q);
+        `RQC_SAME(fill_stack_q)
+`ifdef RQC_C0
+        && `RQC_SAME(entry_set_first_q) && `RQC_SAME(entry_set_tail_q) &&
+        `RQC_SAME(entry_set_next_q) && `RQC_SAME(read_turn_q)
+`endif
+        ;
 
     // Entry 19 in each copy
     logic [72:0] payload_original;
@@ -301,7 +322,9 @@ module rqc_entry_gate_miter #(
     end
 
     // While clk is low, the mutant's gate holds this cycle's enable, and an enabled entry
-    // 19 already holds this cycle's data, which it took at the falling edge
+    // 19 already holds this cycle's data, which it took at the falling edge. A run with a
+    // planted fault leaves these out, so that its bounded search can fail on an output only.
+`ifndef RQC_OUTPUTS_ONLY
     always_comb begin
         registers_equal: assert (registers_same);
         if (u_original.entry_valid_q[19]) payload_equal: assert (payload_original == payload_mutant);
@@ -310,5 +333,6 @@ module rqc_entry_gate_miter #(
             if (gate_mutant) payload_taken: assert (payload_mutant == enqueue_data);
         end
     end
+`endif
 
 endmodule
