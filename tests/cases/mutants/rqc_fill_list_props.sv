@@ -65,6 +65,10 @@ module rqc_fill_list_top #(
     // Eviction, fill and replay
     logic                  queue_match;
     logic                  victim_match;
+`ifdef RQC_C0
+    logic                  set_waiting;
+    logic                  retry_due;
+`endif
     logic                  replay_valid_q;
     logic                  replay_alloc_q;
     logic                  replay_commit;
@@ -98,6 +102,10 @@ module rqc_fill_list_top #(
         .s0_set_oh          (s0_set_oh),
         .queue_match        (queue_match),
         .victim_match       (victim_match),
+`ifdef RQC_C0
+        .set_waiting        (set_waiting),
+        .retry_due          (retry_due),
+`endif
         .replay_valid       (replay_valid_q),
         .replay_alloc       (replay_alloc_q),
         .replay_commit      (replay_commit),
@@ -176,6 +184,10 @@ module rqc_fill_list_top #(
         .s0_handle         (s0_handle),
         .queue_match       (queue_match),
         .victim_match      (victim_match),
+`ifdef RQC_C0
+        .set_waiting       (set_waiting),
+        .retry_due         (retry_due),
+`endif
         .enqueue           (step_take & step_queue & ~replay_valid_q),
         .enqueue_commit    (s0_op[1]),
         .enqueue_tag       (s0_step_tag),
