@@ -15,14 +15,16 @@ CFLAGS := -std=c11 -O2 -mcx16
 messages_SYMMETRY := heuristic
 pipeline_SYMMETRY := exhaustive
 messages_c0_SYMMETRY := heuristic
+pipeline_c0_SYMMETRY := exhaustive
 
 # A0 and B0, then C0
-MODELS := messages pipeline messages_c0
+MODELS := messages pipeline messages_c0 pipeline_c0
 
 # Each variant breaks one rule and must stop on the check named here.
 VARIANTS := messages.1 messages.2 messages.3 messages.4 messages.5 messages.6 \
             pipeline.1 pipeline.2 pipeline.3 pipeline.4 pipeline.5 \
-            messages_c0.1 messages_c0.2 messages_c0.3 messages_c0.4
+            messages_c0.1 messages_c0.2 messages_c0.3 messages_c0.4 \
+            pipeline_c0.1 pipeline_c0.2 pipeline_c0.3
 messages.1_CHECK := context evicted before its queued steps replayed
 messages.2_CHECK := fill read overtakes the eviction's writes
 messages.3_CHECK := status of a step leaves ahead of an earlier step of its handle
@@ -38,6 +40,9 @@ messages_c0.1_CHECK := heads of a set are served in arrival order
 messages_c0.2_CHECK := a way of a set with a waiting miss goes to its oldest waiting miss
 messages_c0.3_CHECK := a way of a set with a waiting miss goes to its oldest waiting miss
 messages_c0.4_CHECK := a ready fill read waits behind at most 2 write requests
+pipeline_c0.1_CHECK := a step that lost its bank loses it again only to a reserved slot or a limit
+pipeline_c0.2_CHECK := a fill write loses its bank in at most 6 cycles
+pipeline_c0.3_CHECK := the head update loses its bank in at most 7 cycles
 
 .PHONY: all variants grant grant-break clean $(MODELS) $(VARIANTS)
 
