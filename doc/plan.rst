@@ -1055,6 +1055,43 @@ and takes the first way that may be taken where the RTL reads the pseudo-LRU
 bits. The message model lets a miss or an init evict any way that may be
 taken.
 
+Revision C0 has its own copies of the two models, ``messages_c0.m`` and
+``pipeline_c0.m``, which ``make model`` runs after the others. In both, the
+heads that wait without a way form their set's list in arrival order, only
+the oldest is retried, and while the set has one a new miss joins the list and
+an init to an absent handle is busy. The message model adds the read turn at
+the memory port. It checks that a way of a set with a waiting miss goes only
+to that set's oldest waiting miss, that the heads of a set are served in
+arrival order, and that a ready fill read waits behind at most 2 write
+requests. The pipeline model adds the seven-cycle back-off after a failed
+retry, the C0 grant with a flag for the step in S0 and one for the replay
+register and the counts of the update and the fill write, and an input that
+marks the retry of another set as due. On counters of its own it checks that
+the oldest waiting miss takes a way within 28 counted cycles, which is 2
+queue entries at 14 cycles as 448 is 32 at 14, that the head update loses its
+bank in at most 7 cycles, a fill write in at most 6 and a replay in at most
+5, and that a step that has lost its bank loses it again only to the reserved
+slot or to a requester at its limit, so a replay never takes the turn of the
+step in S0. The longest waits that the search reaches are 8, 6, 3 and 2
+cycles.
+
+Three handles in two ways leave at most one live context absent, so both C0
+models also start with every context in memory, which is the only way two
+misses of one set come to wait at once. Updates of other sets of the bank
+come only after a start state that uses two handles, because with three the
+search took nearly five minutes at a light load. That part has no eviction
+and no waiting miss, so the wait of the oldest miss is checked under the
+model's own updates alone. Other sets' misses, the blocking of failed
+retries, the replay register's lowest-entry order and resets are left out,
+and the pipeline model keeps one victim buffer, with which no read waits
+behind a write request. A reset would only return a model to its start state,
+and a reset rule in every state would let every state reach it, which would
+empty the answer and deadlock checks.
+
+Neither C0 model found a fault in the C0 design at these sizes. Each of their
+seven variants stops on its check, and each trace became a scenario for the
+C0 testbench.
+
 Verification
 ============
 
