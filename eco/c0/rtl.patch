@@ -1,4 +1,4 @@
-diff -ru a/rtl/rqc.sv b/rtl/rqc.sv
+diff -ruN a/rtl/rqc.sv b/rtl/rqc.sv
 --- a/rtl/rqc.sv
 +++ b/rtl/rqc.sv
 @@ -165,6 +165,8 @@
@@ -28,7 +28,7 @@ diff -ru a/rtl/rqc.sv b/rtl/rqc.sv
          .enqueue           (step_take & step_queue & ~replay_valid_q),
          .enqueue_commit    (s0_op[1]),
          .enqueue_tag       (s0_step_tag),
-diff -ru a/rtl/rqc_apb_regs.sv b/rtl/rqc_apb_regs.sv
+diff -ruN a/rtl/rqc_apb_regs.sv b/rtl/rqc_apb_regs.sv
 --- a/rtl/rqc_apb_regs.sv
 +++ b/rtl/rqc_apb_regs.sv
 @@ -25,7 +25,7 @@
@@ -40,7 +40,7 @@ diff -ru a/rtl/rqc_apb_regs.sv b/rtl/rqc_apb_regs.sv
  
      localparam logic [9:0] ID_WORD = 10'd0;
      localparam logic [9:0] CTX_BASE_LO_WORD = 10'd1;
-diff -ru a/rtl/rqc_evict_fill.sv b/rtl/rqc_evict_fill.sv
+diff -ruN a/rtl/rqc_evict_fill.sv b/rtl/rqc_evict_fill.sv
 --- a/rtl/rqc_evict_fill.sv
 +++ b/rtl/rqc_evict_fill.sv
 @@ -18,6 +18,8 @@
@@ -52,9 +52,11 @@ diff -ru a/rtl/rqc_evict_fill.sv b/rtl/rqc_evict_fill.sv
  
      // replay queue
      input  logic                  enqueue,
-@@ -87,7 +89,13 @@
+@@ -85,15 +87,20 @@
+     logic [31:0]                 entry_tail_q;
+     logic [31:0]                 entry_issued_q;
      logic [31:0]                 entry_alloc_q;
-     logic [31:0]                 entry_blocked_q;
+-    logic [31:0]                 entry_blocked_q;
      logic [31:0][4:0]            entry_next_q;
 +    logic [31:0]                 entry_set_first_q;
 +    logic [31:0]                 entry_set_tail_q;
@@ -66,7 +68,14 @@ diff -ru a/rtl/rqc_evict_fill.sv b/rtl/rqc_evict_fill.sv
      logic [31:0]                 filled_handle;
      logic [31:0]                 free_oh;
      logic [4:0]                  free_index;
-@@ -103,20 +111,31 @@
+     logic [31:0]                 waiting;
+-    logic [31:0]                 retry_open;
+     logic                        retry_allowed;
++    logic                        retry_first;
+     logic [2:0]                  retry_wait_q;
+     logic [31:0]                 candidate;
+     logic [31:0]                 pick_oh;
+@@ -103,27 +110,53 @@
      always_comb begin
          for (int i = 0; i < 32; i++) begin
              same_handle[i]   = entry_valid_q[i] & (entry[i][10:0] == s0_handle);
@@ -84,23 +93,51 @@ diff -ru a/rtl/rqc_evict_fill.sv b/rtl/rqc_evict_fill.sv
 +    assign set_waiting = |set_waiters;
 +    assign new_waiter  = enqueue & ~queue_match & ~enqueue_alloc;
      assign free_oh     = ~entry_valid_q & (entry_valid_q + 1'b1);
-     assign pick_oh     = candidate & ~(candidate - 1'b1);
+-    assign pick_oh     = candidate & ~(candidate - 1'b1);
  
-     // A head without a way is retried only while a fill slot and a victim buffer are free.
-     // A failed retry blocks its entry until every waiting head has had a turn and holds off
+-    // A head without a way is retried only while a fill slot and a victim buffer are free.
+-    // A failed retry blocks its entry until every waiting head has had a turn and holds off
 -    // all retries for seven cycles, so retries that keep failing take little of S1.
 -    assign waiting       = entry_valid_q & entry_head_q & ~entry_alloc_q & ~entry_issued_q;
-+    // all retries for seven cycles, so retries that keep failing take little of S1. While a
-+    // retry is due, new misses take no way, so they cannot take the fill slot or the victim
-+    // buffer that it waits for.
+-    assign retry_open    = waiting & ~entry_blocked_q;
++    // A head without a way is retried only while a fill slot and a victim buffer are free,
++    // and a failed retry holds off all retries for seven cycles, so retries that keep failing
++    // take little of S1. Retries are picked round robin from the entry after the last one
++    // retried, so every other waiting head is retried at most once between two retries of
++    // one head. While a retry is due, new misses take no way, so they cannot take the fill
++    // slot or the victim buffer that it waits for.
++    logic [4:0]  retry_pointer_q;
++    logic [31:0] retry_upper;
++    logic [31:0] retry_pick_oh;
++    logic [31:0] ready_heads;
++    logic [4:0]  pick_index;
++
 +    assign waiting       = entry_valid_q & entry_head_q & ~entry_alloc_q & ~entry_issued_q & entry_set_first_q;
-     assign retry_open    = waiting & ~entry_blocked_q;
      assign retry_allowed = fill_space & victim_space & (retry_wait_q == 3'd0);
-+    assign retry_due     = |retry_open & (retry_wait_q == 3'd0);
-     assign candidate     = (entry_valid_q & entry_ready_q & entry_head_q & ~entry_issued_q)
-                          | ({32{retry_allowed}} & retry_open);
+-    assign candidate     = (entry_valid_q & entry_ready_q & entry_head_q & ~entry_issued_q)
+-                         | ({32{retry_allowed}} & retry_open);
++    assign retry_due     = |waiting & (retry_wait_q == 3'd0);
++    assign retry_upper   = waiting & ~((32'd1 << retry_pointer_q) - 32'd1);
++    assign retry_pick_oh = |retry_upper ? retry_upper & ~(retry_upper - 1'b1) : waiting & ~(waiting - 1'b1);
++    assign ready_heads   = entry_valid_q & entry_ready_q & entry_head_q & ~entry_issued_q;
++
++    // A retry that may go is loaded ahead of every ready head. Ready heads can keep coming
++    // with low entry numbers while steps link behind a resident handle, and would otherwise
++    // hold a waiting miss off the replay register for as long as they do.
++    assign retry_first   = retry_allowed & |waiting;
++    assign candidate     = retry_first ? waiting : ready_heads;
++    assign pick_oh       = retry_first ? retry_pick_oh : ready_heads & ~(ready_heads - 1'b1);
  
-@@ -155,6 +174,8 @@
+     always_comb begin
+         free_index = '0;
++        pick_index = '0;
+         for (int i = 0; i < 32; i++) begin
+             free_index = free_index | ({5{free_oh[i]}} & 5'(i));
++            pick_index = pick_index | ({5{pick_oh[i]}} & 5'(i));
+         end
+     end
+ 
+@@ -155,6 +188,8 @@
      logic [3:0]            picked_bank_oh;
      logic [15:0]           picked_set_oh;
      logic [4:0]            replay_next;
@@ -109,7 +146,7 @@ diff -ru a/rtl/rqc_evict_fill.sv b/rtl/rqc_evict_fill.sv
      logic                  replay_done;
      logic                  retry_done;
  
-@@ -167,7 +188,11 @@
+@@ -167,7 +202,11 @@
          picked      = '0;
          replay_last = 1'b0;
          replay_next = '0;
@@ -121,7 +158,7 @@ diff -ru a/rtl/rqc_evict_fill.sv b/rtl/rqc_evict_fill.sv
              picked      = picked | ({ENTRY_BITS{pick_oh[i]}} & entry[i]);
              replay_last = replay_last | (replay_oh_q[i] & entry_tail_q[i]);
              replay_next = replay_next | ({5{replay_oh_q[i]}} & entry_next_q[i]);
-@@ -210,6 +235,8 @@
+@@ -210,17 +249,15 @@
      always_ff @(posedge clk) begin
          for (int i = 0; i < 32; i++) begin
              if (reset) begin
@@ -130,12 +167,22 @@ diff -ru a/rtl/rqc_evict_fill.sv b/rtl/rqc_evict_fill.sv
                  entry_valid_q[i]   <= 1'b0;
                  entry_ready_q[i]   <= 1'b0;
                  entry_head_q[i]    <= 1'b0;
-@@ -228,7 +255,12 @@
+                 entry_tail_q[i]    <= 1'b0;
+                 entry_issued_q[i]  <= 1'b0;
+                 entry_alloc_q[i]   <= 1'b0;
+-                entry_blocked_q[i] <= 1'b0;
+             end else begin
+-                if (!(|retry_open)) begin
+-                    entry_blocked_q[i] <= 1'b0;
+-                end
+                 if (enqueue && free_oh[i]) begin
+                     entry_valid_q[i]   <= 1'b1;
+                     entry_ready_q[i]   <= enqueue_ready;
+@@ -228,7 +265,11 @@
                      entry_tail_q[i]    <= 1'b1;
                      entry_issued_q[i]  <= 1'b0;
                      entry_alloc_q[i]   <= queue_match | enqueue_alloc;
 -                    entry_blocked_q[i] <= 1'b0;
-+                    entry_blocked_q[i] <= |entry_blocked_q;
 +                    entry_set_first_q[i] <= ~set_waiting;
 +                    entry_set_tail_q[i]  <= 1'b1;
 +                end
@@ -144,7 +191,7 @@ diff -ru a/rtl/rqc_evict_fill.sv b/rtl/rqc_evict_fill.sv
                  end
                  if (enqueue && same_handle[i] && entry_tail_q[i]) begin
                      entry_tail_q[i] <= 1'b0;
-@@ -245,6 +277,12 @@
+@@ -245,10 +286,15 @@
                  if (replay_done && !replay_last && replay_next == 5'(i)) begin
                      entry_head_q[i] <= 1'b1;
                  end
@@ -157,7 +204,34 @@ diff -ru a/rtl/rqc_evict_fill.sv b/rtl/rqc_evict_fill.sv
                  if (retry_done && replay_oh_q[i]) begin
                      entry_issued_q[i]  <= 1'b0;
                      entry_alloc_q[i]   <= fill_alloc;
-@@ -269,6 +307,9 @@
+-                    entry_blocked_q[i] <= ~fill_alloc;
+                 end
+             end
+         end
+@@ -256,11 +302,17 @@
+ 
+     always_ff @(posedge clk) begin
+         if (reset) begin
+-            retry_wait_q <= 3'd0;
+-        end else if (retry_done && !fill_alloc) begin
+-            retry_wait_q <= 3'd7;
+-        end else if (retry_wait_q != 3'd0) begin
+-            retry_wait_q <= retry_wait_q - 3'd1;
++            retry_wait_q    <= 3'd0;
++            retry_pointer_q <= 5'd0;
++        end else begin
++            if (retry_done && !fill_alloc) begin
++                retry_wait_q <= 3'd7;
++            end else if (retry_wait_q != 3'd0) begin
++                retry_wait_q <= retry_wait_q - 3'd1;
++            end
++            if (replay_load && retry_first) begin
++                retry_pointer_q <= pick_index + 5'd1;
++            end
+         end
+     end
+ 
+@@ -269,6 +321,9 @@
              if (enqueue && same_handle[i] && entry_tail_q[i]) begin
                  entry_next_q[i] <= free_index;
              end
@@ -167,7 +241,7 @@ diff -ru a/rtl/rqc_evict_fill.sv b/rtl/rqc_evict_fill.sv
          end
      end
  
-@@ -364,18 +405,24 @@
+@@ -364,18 +419,24 @@
          end
      end
  
@@ -196,7 +270,7 @@ diff -ru a/rtl/rqc_evict_fill.sv b/rtl/rqc_evict_fill.sv
  
      rqc_clock_gate u_req_data_gate (
          .clk         (clk),
-@@ -391,8 +438,8 @@
+@@ -391,8 +452,8 @@
  
      always_ff @(posedge clk) begin
          if (req_load) begin
@@ -207,7 +281,7 @@ diff -ru a/rtl/rqc_evict_fill.sv b/rtl/rqc_evict_fill.sv
          end
      end
  
-@@ -407,6 +454,7 @@
+@@ -407,6 +468,7 @@
              victim_send_q   <= 3'b001;
              victim_beat_q   <= 1'b0;
              last_beat_q     <= 1'b0;
@@ -215,7 +289,7 @@ diff -ru a/rtl/rqc_evict_fill.sv b/rtl/rqc_evict_fill.sv
              fill_write_q    <= 4'd0;
              fill_issue_q    <= 4'd0;
          end else begin
-@@ -427,6 +475,11 @@
+@@ -427,6 +489,11 @@
              if (send_write && victim_beat_q) begin
                  victim_send_q <= {victim_send_q[1:0], victim_send_q[2]};
              end
@@ -227,7 +301,7 @@ diff -ru a/rtl/rqc_evict_fill.sv b/rtl/rqc_evict_fill.sv
              fill_write_q <= fill_write_q + 4'(fill_alloc);
              fill_issue_q <= fill_issue_q + 4'(send_read);
          end
-diff -ru a/rtl/rqc_tag.sv b/rtl/rqc_tag.sv
+diff -ruN a/rtl/rqc_tag.sv b/rtl/rqc_tag.sv
 --- a/rtl/rqc_tag.sv
 +++ b/rtl/rqc_tag.sv
 @@ -20,6 +20,8 @@
@@ -359,7 +433,7 @@ diff -ru a/rtl/rqc_tag.sv b/rtl/rqc_tag.sv
 -                end else if (need_evict && (!victim_space || |(commit_next_oh & s1_bank_oh))) begin
 +                end else if (s0_reserved) begin
 +                    status_code = CODE_BUSY;
-+                end else if (need_evict && (!victim_space || s0_deferred || |(commit_next_oh & s1_bank_oh))) begin
++                end else if (need_evict && (!victim_space || (s0_deferred && fill_space) || |(commit_next_oh & s1_bank_oh))) begin
                      stall = 1'b1;
                  end else begin
                      write_init = 1'b1;
