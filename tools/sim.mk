@@ -334,10 +334,9 @@ test-c0-bound-check:
 	    > $(C0_BOUND_B0)/tree.log 2>&1 || { cat $(C0_BOUND_B0)/tree.log; exit 1; }; \
 	$(PYTHON) scripts/b0_tree.py $(C0_BOUND_STUCK)/src $(foreach patch,$(C0_PATCHES),--patch $(patch)) \
 	    > $(C0_BOUND_STUCK)/tree.log 2>&1 || { cat $(C0_BOUND_STUCK)/tree.log; exit 1; }; \
-	perl -0pi -e 's/\n\s*if \(!\(\|retry_open\)\) begin\s*entry_blocked_q\[i\] <= 1.b0;\s*end//' \
-	    $(C0_BOUND_STUCK)/src/rtl/rqc_evict_fill.sv; \
-	! grep -q 'if (!(|retry_open))' $(C0_BOUND_STUCK)/src/rtl/rqc_evict_fill.sv || \
-	    { echo "test-c0-bound-check: the release of blocked entries was not found in rqc_evict_fill.sv"; exit 1; }; \
+	sed -i 's/^\(    assign retry_first *= \).*;/\11'"'"'b0;/' $(C0_BOUND_STUCK)/src/rtl/rqc_evict_fill.sv; \
+	grep -q "assign retry_first *= 1'b0;" $(C0_BOUND_STUCK)/src/rtl/rqc_evict_fill.sv || \
+	    { echo "test-c0-bound-check: the retry selection was not found in rqc_evict_fill.sv"; exit 1; }; \
 	passed=0; failed=0; \
 	for entry in $(C0_BOUND_CASES); do \
 	    tree=$${entry%%|*}; rest=$${entry#*|}; args=$${rest%%|*}; message=$${rest#*|}; \
