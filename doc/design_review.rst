@@ -517,3 +517,109 @@ checker that was written for B0-1.
        hand-overs and lets them pass (17 to 49 a run in the workload, random
        and reset runs), and reports at the end of each run the losses after
        the first that they cost
+
+Review of revision C0
+=====================
+
+Rows C0-1 to C0-7 come from a review of revision C0 by one reviewer who had
+only the interface specification and the plan, each with its C0 section, and
+the results of the protocol models, including ``model/grant.py``. The
+reviewer worked each case by hand and with copies of ``model/grant.py``
+outside the project. B0-12 and B0-13 above, and R10 and R11, are closed in C0
+by the changes that the plan's section Revision C0 describes; their cases
+fail on the B0 RTL under the C0 testbench (``make test-c0-bench-on-b0``,
+``make test-c0-bound-check``) and pass on C0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C0-1
+     - A miss W waits in queue entry 31 while every fill slot is busy, and
+       misses of other sets keep arriving. Each lacks a fill slot, joins the
+       queue without a way in a low entry, and becomes the first of its own
+       set. When a fill frees a slot, the lowest candidate is retried and
+       takes it, and since no retry fails no entry is ever blocked. W waits as
+       long as the stream lasts, beyond the stated 448 cycles.
+     - high
+     - Fixed in the C0 RTL. Retries are picked round robin from a pointer
+       that moves past each retried entry, which replaces the blocked bits,
+       and a retry that may go is loaded ahead of every ready head (ready
+       heads of a handle that keeps linking steps were a second way to hold
+       a retry off). The plan derives the 448 cycles anew.
+     - the bound checkers in every C0 run (``make c0-bound-check``, worst
+       140 of 448); the checkers fail on a C0 copy whose retries never go
+       (``make test-c0-bound-check``); the round-robin stream itself was not
+       run
+   * - C0-2
+     - The plan said that a failed retry blocks its entry until every other
+       waiting head has had a turn, but only the first of a set's list is a
+       candidate. Two misses of one fully pinned set would then block each
+       other, and the set would freeze.
+     - high as written
+     - None in the RTL as it was: its blocked entries were released when no
+       unblocked candidate was left, and only set-firsts were candidates.
+       The blocked bits are gone with the fix of C0-1, and the plan now
+       states the round-robin order.
+     - ``murphi_c0_set_order`` and ``murphi_c0_miss_behind_waiting_*``
+       (two waiting misses of one set, both answered); the bench's pinned
+       runs
+   * - C0-3
+     - A set's ways are pinned, and each context is pinned again by its own
+       proceed in the cycle after the update that unpins it. A way may be
+       taken for one cycle at a time, the waiting miss's retry comes every
+       few cycles and misses the windows, and the count of the bound starts
+       again at each window, so the miss can wait without a bound that the
+       specification states.
+     - medium
+     - Open. The bound covers new misses and inits, as asked of C0, not the
+       steps of contexts already in the set. Holding S1 for such a step while
+       a retry waits would close it, at the cost of the S1 loop. The plan and
+       the specification now say where the count restarts.
+     - reading of the grant and the retry order; not run
+   * - C0-4
+     - Some traffic that the specification listed under the seven-cycle
+       limit takes longer: a proceed right behind a commit to its own handle
+       (9), behind commits transferred in back-to-back cycles (8 with two, 9
+       with three), and beside a replay on another bank that loses its bank
+       to a reserved slot (8 or 9).
+     - medium
+     - The specification now gives the limit of 7 for the cases that the
+       testbench measures, with their spacing, and the figures of these
+       other cases.
+     - C0 bench, ``test=hazards`` aging-slot trials (7 and 7) and the replay
+       trial on the same bank (8); the cases of this row were worked by hand
+       and not run
+   * - C0-5
+     - A waiting miss whose retry is due but cannot go, because every fill
+       slot is busy, made every evicting init stall in S1 until a fill
+       completed, though the init needs no fill slot, and every step behind
+       it waited too.
+     - medium
+     - Fixed in the C0 RTL. An evicting init waits for a due retry only while
+       a fill slot is free, so that the retry can go.
+     - C0 bench (the workload run keeps an eviction rate of 50 per 100
+       cycles); the pinned-set case was not run
+   * - C0-6
+     - The plan gave the utilization band as 55 to 57% in section Outline and
+       55.5 to 56.5% in section Revision C0. The new worst path of C0 at
+       placement, the memory request address, lost 17 ps against A0's worst
+       with no reason given.
+     - low
+     - The plan now names both checks and their bands. The request path
+       holds the read-turn gates; after routing it is C0's worst path with
+       more slack than A0's (run 21).
+     - ``make check-targets`` and the floorplan check; run 21's timing
+   * - C0-7
+     - A replay loses its bank in at most 5 cycles only if a cycle in which
+       it wins and cannot act is not counted; with a full link it can win and
+       stall without end. The list of steps that cannot act left out an init
+       that must evict and waits.
+     - low
+     - The plan and the specification now say so.
+     - the bound checkers count lost cycles in a row

@@ -537,7 +537,8 @@ in the front end while replays or retries hold the lookup stage can therefore
 find the set free again and take a way.
 
 A miss whose set has none waiting may also join the queue without a way while
-the retry of an older miss is due, and an init that must evict then waits. In
+the retry of an older miss is due, and an init that must evict then waits if a
+fill slot is free, since the retry can then go. In
 both cases the outcome is as in section What each step does, and only the time
 changes.
 
@@ -582,8 +583,9 @@ A step's priority belongs to that step. The step in the front end and the
 replayed step each keep their own, so a replay for the same bank never takes
 the turn of a step that lost the bank, and the step keeps its turn while the
 replay holds the lookup. A step that wins its bank but cannot act (behind a
-commit write, or with no link or status slot) loses its priority and
-competes afresh in the next cycle.
+commit write, with no link or status slot, or an init that must evict and
+waits for a victim buffer, for its write slot or for a due retry) loses its
+priority and competes afresh in the next cycle.
 
 The bounds, counted from the first cycle in which the requester waits for its
 bank, are:
@@ -603,26 +605,43 @@ Hit latency
 -----------
 
 A proceed that hits is offered at ``ix_ctx`` five cycles after its transfer
-when nothing waits for its bank, and never later than seven cycles in these
-cases, with an update offered to its bank in every cycle:
+when nothing waits for its bank. Every cycle that it waits adds one: a cycle
+in the front end behind an earlier step that has not yet left the lookup
+stage, or a cycle in the lookup stage in which its bank goes to another
+requester. With an update offered to its bank in every cycle, a proceed loses
+its bank once to the update and goes first after that, unless a reserved
+slot, an update or fill write at its limit, or a replay comes first. A replay
+for the proceed's own bank that takes the lookup stage while the proceed waits
+costs it two cycles, its own and one that the replay may lose to an update,
+and the proceed keeps its turn.
 
-* the proceed alone on the bank (6 cycles)
-* behind one, two or three commits to its bank that won the bank after losing
-  it once, sent up to eight cycles before it
-* with one replay of a miss on another bank around its transfer
+The testbench measures these cases, with an update offered to the bank in
+every cycle:
 
-A reserved slot that falls after the proceed's first lost cycle costs it one
-more cycle, and the proceed then goes first. A replay for the proceed's own
-bank that takes the lookup stage while the proceed waits costs it two cycles,
-its own and one that the replay may lose to an update, so the proceed is then
-offered within 8 cycles. It keeps its turn and loses no further cycle to an
-update. The limit of seven cycles is not
-a bound on every traffic. With no update waiting, two commits can win a bank
-in back-to-back cycles, and a proceed that arrives with an update then loses
-the bank to the update, to both reserved writes and to a fill write that has
-reached its limit, and is offered after 9 cycles. Each replay that holds the
-lookup stage before a step adds its own cycles, since replays go ahead of new
-steps.
+=================================================  ================
+case                                               cycles, at most
+=================================================  ================
+the proceed alone on the bank                      6
+behind one, two or three commits to other handles  7
+of its bank, each sent once the one before was
+accepted, the proceed sent 0 to 8 cycles after
+the last
+with one replay of a miss on another bank around   7
+its transfer
+with a replay for its own bank while it waits      8
+=================================================  ================
+
+Other traffic takes longer. A proceed sent right behind a commit to its own
+handle waits for the commit's write and then for the reserved slot (9
+cycles). Commits transferred in back-to-back cycles hold the proceed in the
+front end behind them (8 cycles behind two, 9 behind three). A replay of a
+miss on another bank that itself loses its bank to a reserved slot holds the
+lookup stage for those cycles (8, or 9 with two slots). With no update
+waiting, two commits can win a bank in back-to-back cycles, and a proceed that
+arrives with an update then loses the bank to the update, to both reserved
+writes and to a fill write that has reached its limit (9 cycles, the most for
+a proceed with no step ahead of it). Each replay that holds the lookup stage
+before a step adds its own cycles, since replays go ahead of new steps.
 
 Resets during a wait
 --------------------

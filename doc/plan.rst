@@ -853,24 +853,45 @@ the list, and an init that would take a way of the set is busy, so the way
 that the retry finds free cannot be taken by anyone else.
 
 Other sets can still take the fill slots and victim buffers that a retry
-needs, so ``retry_due`` is raised while an unblocked candidate waits and the
-back-off has run out. A new miss then joins the queue without a way, and an
-init that must evict stalls. Both last only until the retry is loaded, which
+needs, so ``retry_due`` is raised while a candidate waits and the back-off has
+run out. A new miss then joins the queue without a way, and an init that must
+evict stalls while a fill slot is free as well, since only then can the retry
+go and need the victim buffer. Both last only until the retry is loaded, which
 happens as soon as a fill slot and a victim buffer are free.
+
+A retry that may go is loaded into the replay register ahead of every ready
+head, and retries are picked round robin: a 5-bit pointer names the entry after
+the last one retried, and the first candidate at or above it goes next. Both
+replace A0's order, in which the lowest entry of all candidates went first and
+a failed retry blocked its entry until every waiting head had had a turn. Under
+that order a waiting miss could be held off without bound by ready heads,
+which keep coming with low entry numbers while steps link behind a resident
+handle, or by misses of other sets that keep taking the fill slots through
+their own retries at lower entries while none of them fails, so that nothing
+is ever blocked (design review, C0-1). The pointer costs five flops and the 32
+blocked flops go.
 
 The bound counts the cycles after a way of the set may be taken. Once the
 head's set has such a way, the head's retry is the next thing that can take
-it, and it comes after at most one retry or replay of every other queue
-entry, because a failed retry blocks its entry until every waiting head has
-had a turn, and entries born while any entry is blocked are born blocked. One
-retry costs at most 14 cycles: a cycle to load the replay register, up to six
-cycles in S1 (a replay loses its bank in at most five, see below), and the
-seven cycles of back-off after a failure. A replay of a ready entry costs no
-more. So with 32 entries the head takes its way within 32 x 14 = 448 counted
-cycles. Cycles in which the retry waits for a fill slot or a victim buffer, or
-S1 waits for the status queue or the link, are not counted, because memory
-and the neighbours set their length. Back-off cycles are counted. The figure
-is an upper bound and far above what the testbench sees.
+it, and the pointer passes every other entry at most once before it reaches
+the head's. One retry costs at most 14 cycles: a cycle to load the replay
+register, up to six cycles in S1 (a replay loses its bank in at most five, see
+below), and the seven cycles of back-off after a failure. A ready head that
+already holds the replay register when the head's turn comes costs at most 9
+cycles (three behind a pending commit write and six in S1), and it is one of
+the 32 entries as well. So with 32 entries the head takes its way within
+32 x 14 = 448 counted cycles. Cycles in which the retry waits for a fill slot
+or a victim buffer, or S1 waits for the status queue or the link, are not
+counted, because memory and the neighbours set their length. Back-off cycles
+are counted. The figure is an upper bound and far above what the testbench
+sees.
+
+The count starts again when the set has no way that may be taken. A context
+that is pinned again by its own proceed in the cycle after the update that
+unpinned it therefore holds a waiting miss off for as long as that pattern
+lasts, since a retry comes only every few cycles (design review, C0-3). The
+bound covers new misses and inits, not the steps of contexts already in the
+set.
 
 Read turn
 ---------
@@ -935,7 +956,8 @@ loses its bank in at most 5 + 2 = 7 cycles. The fill write becomes first after
 3 lost cycles, and then loses only to those two reserved slots and once to an
 update at its limit, at most 6 cycles in all. A step in S1 that has lost once
 loses again only to a reserved slot, an update at its limit or a fill at its
-limit. A replay loses its bank in at most 5 cycles. The pipeline model checks
+limit. A replay loses its bank in at most 5 cycles in a row, not counting a
+cycle in which it wins the bank and cannot act, which clears its flag. The pipeline model checks
 these bounds as invariants on wait counters (section Protocol models).
 
 The write data select still sees only signals that are registered at the
@@ -959,8 +981,10 @@ S1 loop (tag class) at SS       +78.1 ps        +67.7 ps
 ==============================  ==============  ==============
 
 C0 adds 1,424 cells and 164 um2, of which about 230 registers. They fit the
-outline at 56%, since the floorplan check allows 55.5 to 56.5% and C0 reads
-56.40%, 0.10 points inside the band. A change that adds more than about
+outline at 56%, since the target check (``scripts/check_targets.py``) allows
+55.5 to 56.5% and C0 reads 56.40%, 0.10 points inside the band. The floorplan
+check of continuous integration has the wider band of 55 to 57% of section
+Outline. A change that adds more than about
 40 um2 of cells would need a wider core, which would move the outline fixed
 at RTL freeze. The S1 loop loses about 10 ps at placement, from the set
 compare and the wider grant, and the worst path of C0 is now the memory
@@ -971,7 +995,8 @@ Protocol models
 
 Two Murphi models under ``model/`` were written from the first version of this
 plan, before the scoreboard RTL, and were later brought up to the RTL's miss
-path. ``make model`` runs them (outside CI).
+path. Revision C0 has a copy of each, below. ``make model`` runs all four
+(outside CI).
 Both check ownership (a handle in at most one way, no pinned context evicted
 or reused), data (a fill returns the last context written, a read returns the
 last context written, including the committed hit), order (statuses of one
