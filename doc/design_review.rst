@@ -612,8 +612,9 @@ fail on the B0 RTL under the C0 testbench (``make test-c0-bench-on-b0``,
        with no reason given.
      - low
      - The plan now names both checks and their bands. The request path
-       holds the read-turn gates; after routing it is C0's worst path with
-       more slack than A0's (run 21).
+       holds the read-turn gates; after routing in run 21 every path into
+       the request register has +59.5 ps or more by the flow, against A0's
+       +24.7 ps on the request address.
      - ``make check-targets`` and the floorplan check; run 21's timing
    * - C0-7
      - A replay loses its bank in at most 5 cycles only if a cycle in which

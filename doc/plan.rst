@@ -967,28 +967,32 @@ registers all are, so the grant keeps its place in the S1 budget.
 Size and timing
 ---------------
 
-Run 19 is the first placement of C0:
+Run 21 is the placement of the C0 RTL after its review (run 19 was the first
+RTL's, with 49,526 cells and 56.40%):
 
 ==============================  ==============  ==============
 figure                          A0              C0
 ==============================  ==============  ==============
-cells after synthesis           48,102          49,526
-registers after synthesis       17,859          18,087
-cell area at the floorplan      9,596.9 um2     9,760.6 um2
-utilization at the floorplan    55.99%          56.40%
-setup slack at placement (SS)   +78.1 ps        +60.8 ps
-S1 loop (tag class) at SS       +78.1 ps        +67.7 ps
+cells after synthesis           48,102          49,437
+registers after synthesis       17,859          18,060
+cell area at the floorplan      9,596.9 um2     9,748.9 um2
+utilization at the floorplan    55.99%          56.37%
+setup slack at placement (SS)   +78.1 ps        +65.9 ps
+S1 loop (tag class) at SS       +78.1 ps        +65.9 ps
 ==============================  ==============  ==============
 
-C0 adds 1,424 cells and 164 um2, of which about 230 registers. They fit the
-outline at 56%, since the target check (``scripts/check_targets.py``) allows
-55.5 to 56.5% and C0 reads 56.40%, 0.10 points inside the band. The floorplan
-check of continuous integration has the wider band of 55 to 57% of section
-Outline. A change that adds more than about
-40 um2 of cells would need a wider core, which would move the outline fixed
-at RTL freeze. The S1 loop loses about 10 ps at placement, from the set
-compare and the wider grant, and the worst path of C0 is now the memory
-request address (+60.8 ps).
+C0 adds 1,335 cells and 152 um2, of which 201 registers: the set lists (224),
+the retry pointer (5), the read turn (1) and the aging state (7, where B0 had
+4), less the 32 blocked flops. They fit the outline at 56%, since the target
+check (``scripts/check_targets.py``) allows 55.5 to 56.5% and C0 reads 56.37%,
+0.13 points inside the band. The floorplan check of continuous integration
+has the wider band of 55 to 57% of section Outline. A change that adds more
+than about 50 um2 of cells would need a wider core, which would move the outline fixed
+at RTL freeze. The S1 loop loses about 12 ps at placement, from the set
+compare and the wider grant. After routing, C0's worst setup path by the
+flow is the S1 loop at +53.2 ps (A0 +24.7 ps, on the memory request address),
+and every path into the memory port's request register, which holds the
+read-turn gates, has +59.5 ps or more.
 
 Protocol models
 ===============
