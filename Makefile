@@ -68,6 +68,25 @@ check-fill-list: b0-tree
 test-check-fill-list: b0-tree
 	tests/cases/mutants/check_fill_list.sh --break $(B0_SRC)/rtl $(MUTANT_PROOF_DIR)/fill_list_break
 
+# The same proofs on the C0 RTL, with that of mutant 108 (the change of 106), as in Mutants,
+# section Survivors of the C0 run. Every proof runs whatever the others gave.
+C0_MUTANT_PROOFS = entry_gate plru_reset fill_list upd_valid
+
+.PHONY: check-c0-mutant-proofs test-check-c0-mutant-proofs
+check-c0-mutant-proofs: c0-tree
+	@status=0; \
+	for proof in $(C0_MUTANT_PROOFS); do \
+	    tests/cases/mutants/check_$$proof.sh --rtl $(C0_SRC)/rtl $(MUTANT_PROOF_DIR)/c0/$$proof || status=1; \
+	done; \
+	exit $$status
+
+test-check-c0-mutant-proofs: c0-tree
+	@status=0; \
+	for proof in $(C0_MUTANT_PROOFS); do \
+	    tests/cases/mutants/check_$$proof.sh --break --rtl $(C0_SRC)/rtl $(MUTANT_PROOF_DIR)/c0/$${proof}_break || status=1; \
+	done; \
+	exit $$status
+
 # Protocol models, outside CI (needs the Debian package rumur)
 .PHONY: model model-variants
 model:
