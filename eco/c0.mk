@@ -54,8 +54,10 @@ c0-bench: c0-tree
 c0-mutants: c0-tree
 	$(SIGNOFF) run $(C0_CONFIG) --only mutants --out $(C0_SIGNOFF_OUT)_mutants
 
-# Own checks of the final layout, each run whatever the others gave. The reset checks read
-# the reset bench from the C0 tree, so that the C0 bench patch can give it C0's block ID.
+# Own checks of the final layout and of the C0 bench, each run whatever the others gave. The
+# reset checks read the reset bench from the C0 tree, so that the C0 bench patch can give it
+# C0's block ID. The bound checkers run in the twelve C0 runs, then must fail on the B0 RTL and
+# on a C0 copy whose retries never go, and the C0 bench's listed cases must fail on B0.
 C0_XCHECK_TB = $(C0_SRC)/tests/xcheck/xcheck_tb.sv
 
 .PHONY: c0-checks
@@ -67,6 +69,9 @@ c0-checks:
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(C0_PNR_DIR)/6_final.v \
 	    XCHECK_TB=$(C0_XCHECK_TB) XCHECK_NETLIST_DIR=build/xcheck/c0_netlist || status=1; \
 	$(MAKE) --no-print-directory check-targets PNR_DIR=$(C0_PNR_DIR) || status=1; \
+	$(MAKE) --no-print-directory -o c0-tree c0-bound-check || status=1; \
+	$(MAKE) --no-print-directory test-c0-bound-check || status=1; \
+	$(MAKE) --no-print-directory test-c0-bench-on-b0 || status=1; \
 	exit $$status
 
 # Sign-off run with the equivalence proof beside it, then the own checks
