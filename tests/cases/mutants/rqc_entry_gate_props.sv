@@ -270,7 +270,10 @@ module rqc_entry_gate_miter #(
     assign registers_same = entries_same &&
         `RQC_SAME(entry_valid_q) && `RQC_SAME(entry_ready_q) && `RQC_SAME(entry_head_q) &&
         `RQC_SAME(entry_tail_q) && `RQC_SAME(entry_issued_q) && `RQC_SAME(entry_alloc_q) &&
-        `RQC_SAME(entry_blocked_q) && `RQC_SAME(entry_next_q) && `RQC_SAME(retry_wait_q) &&
+`ifndef RQC_C0
+        `RQC_SAME(entry_blocked_q) &&
+`endif
+        `RQC_SAME(entry_next_q) && `RQC_SAME(retry_wait_q) &&
         `RQC_SAME(replay_valid_q) && `RQC_SAME(replay_commit) && `RQC_SAME(replay_handle) &&
         `RQC_SAME(replay_tag) && `RQC_SAME(replay_hit) && `RQC_SAME(replay_bank_oh) &&
         `RQC_SAME(replay_set_oh) && `RQC_SAME(replay_oh_q) && `RQC_SAME(replay_alloc_q) &&
@@ -286,7 +289,7 @@ module rqc_entry_gate_miter #(
         `RQC_SAME(fill_stack_q)
 `ifdef RQC_C0
         && `RQC_SAME(entry_set_first_q) && `RQC_SAME(entry_set_tail_q) &&
-        `RQC_SAME(entry_set_next_q) && `RQC_SAME(read_turn_q)
+        `RQC_SAME(entry_set_next_q) && `RQC_SAME(read_turn_q) && `RQC_SAME(retry_pointer_q)
 `endif
         ;
 
