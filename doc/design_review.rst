@@ -521,7 +521,8 @@ checker that was written for B0-1.
 Review of revision C0
 =====================
 
-Rows C0-1 to C0-7 come from a review of revision C0 by one reviewer who had
+Row C0-8 comes from the C0 bench's figures read against the hit-latency
+target after that review. Rows C0-1 to C0-7 come from a review of revision C0 by one reviewer who had
 only the interface specification and the plan, each with its C0 section, and
 the results of the protocol models, including ``model/grant.py``. The
 reviewer worked each case by hand and with copies of ``model/grant.py``
@@ -612,10 +613,11 @@ fail on the B0 RTL under the C0 testbench (``make test-c0-bench-on-b0``,
        with no reason given.
      - low
      - The plan now names both checks and their bands. The request path
-       holds the read-turn gates; after routing in run 21 every path into
-       the request register has +59.5 ps or more by the flow, against A0's
-       +24.7 ps on the request address.
-     - ``make check-targets`` and the floorplan check; run 21's timing
+       holds the read-turn gates; after routing every path into the request
+       register had +59.5 ps or more by the flow in run 21, and +46.8 ps in
+       run 22 (after C0-8), against A0's +24.7 ps on the request address.
+     - ``make check-targets`` and the floorplan check; the timing of runs 21
+       and 22
    * - C0-7
      - A replay loses its bank in at most 5 cycles only if a cycle in which
        it wins and cannot act is not counted; with a full link it can win and
@@ -624,3 +626,24 @@ fail on the B0 RTL under the C0 testbench (``make test-c0-bench-on-b0``,
      - low
      - The plan and the specification now say so.
      - the bound checkers count lost cycles in a row
+   * - C0-8
+     - A commit that missed on bank B is replayed around the transfer of a
+       proceed that hits on B, with an update offered to B in every cycle.
+       The replay takes the lookup stage ahead of the proceed and loses B
+       once to the update, and the proceed then loses B once more on its own
+       first lookup: 8 cycles from the step port to the intersection-unit
+       port, one over the hit-latency target of 7, in a case that the C0
+       bench measures (``test=hazards``, release 11 cycles before the
+       proceed). The specification had listed the case at 8.
+     - medium
+     - Fixed in the C0 RTL. A cycle in which a replay for the S0 step's bank
+       holds S1 and loses the bank counts as lost for the S0 step too, and
+       the first replay ahead of an aged S0 step on its bank goes with that
+       step's priority, once in the step's wait (``step_lent_q``, one flop).
+       A first try lent the turn to every such replay: the grant search then
+       found an update that loses its bank in 8 cycles and a fill write in 7,
+       so the lend is once a wait. The bench goal is 7, and the
+       specification's table gives 7.
+     - C0 bench, the replay trial on the same bank at 17 release offsets
+       (worst 7, and 8 on the earlier C0 RTL); ``model/grant.py`` and the
+       C0 pipeline model with the new rules

@@ -572,7 +572,9 @@ goes to the first of these that is present:
 
 #. an update that has lost its bank in 5 cycles
 #. a fill write that has lost its bank in 3 cycles
-#. a step that has lost its bank at least once
+#. a step that has lost its bank at least once, or the first replay of that
+   step's wait that holds the lookup stage for the same bank while the step
+   waits in the front end
 #. a fill write that has lost its bank at least once
 #. an update
 #. a fill write
@@ -582,7 +584,10 @@ goes to the first of these that is present:
 A step's priority belongs to that step. The step in the front end and the
 replayed step each keep their own, so a replay for the same bank never takes
 the turn of a step that lost the bank, and the step keeps its turn while the
-replay holds the lookup. A step that wins its bank but cannot act (behind a
+replay holds the lookup. The step lends its turn once in a wait, to the first
+replay for its bank that holds the lookup while it waits, and a cycle in which
+a replay for its bank holds the lookup and does not get the bank counts as
+lost for the step in the front end too. A step that wins its bank but cannot act (behind a
 commit write, with no link or status slot, or an init that must evict and
 waits for a victim buffer, for its write slot or for a due retry) loses its
 priority and competes afresh in the next cycle.
@@ -612,8 +617,10 @@ requester. With an update offered to its bank in every cycle, a proceed loses
 its bank once to the update and goes first after that, unless a reserved
 slot, an update or fill write at its limit, or a replay comes first. A replay
 for the proceed's own bank that takes the lookup stage while the proceed waits
-costs it two cycles, its own and one that the replay may lose to an update,
-and the proceed keeps its turn.
+costs it one cycle: if the proceed has already lost its bank, the first such
+replay of its wait goes with the proceed's turn, and if the replay loses the
+bank, the proceed counts that cycle as lost. Either way the proceed keeps its
+turn and goes next.
 
 The testbench measures these cases, with an update offered to the bank in
 every cycle:
@@ -628,7 +635,7 @@ accepted, the proceed sent 0 to 8 cycles after
 the last
 with one replay of a miss on another bank around   7
 its transfer
-with a replay for its own bank while it waits      8
+with a replay for its own bank while it waits      7
 =================================================  ================
 
 Other traffic takes longer. A proceed sent right behind a commit to its own

@@ -911,7 +911,18 @@ in S0 and one for the replay register, since each source holds one step for
 one bank at a time. A flag is set by any cycle in which its step is in S1 and
 does not get its bank, whether it lost to an update, a fill write, a reserved
 slot or the second skid entry, and cleared when the step gets the bank. The
-S0 flag is kept while a replay holds S1, which closes B0-13. Setting the flag
+S0 flag is kept while a replay holds S1, which closes B0-13. A proceed beside
+a replay for its own bank took 8 cycles with these rules alone, since the
+proceed and the replay each lost the bank once to the update (design review,
+C0-8). Two more rules take it to 7. A cycle in which a replay for the S0
+step's bank holds S1 and does not get the bank sets the S0 flag too. And the
+first replay that holds S1 ahead of an aged S0 step on the same bank goes
+with that step's priority, once in the step's wait: a flop,
+``step_lent_q``, marks the turn as lent until the S0 step gets its bank.
+Lending more than once would let three steps win a bank in a row (an aged
+replay, a replay with the lent turn and the S0 step), and the grant search
+then finds an update that loses its bank in 8 cycles and a fill write in 7,
+one over each bound; with one lend per wait both bounds hold. Setting the flag
 on a lost reserved slot is what takes the proceed behind two or three commits
 from 8 cycles to 7. In B0 that proceed lost to a reserved slot, then to an
 update, then to the second reserved slot. In C0 it goes first after the
@@ -949,8 +960,9 @@ only lengthens the fill's wait. These figures come from an exhaustive search
 of one bank's grant, ``model/grant.py``, which ``make -C model grant`` runs.
 
 The bounds follow from the order. While an update or a fill waits, at most two
-steps can win the bank in a row, an aged replay and then the aged step in S0
-that it held back, because a new step in S1 has no priority yet. So at most two
+steps can win the bank in a row, an aged replay (aged by its own loss or by
+the one lent turn) and then the aged step in S0 that it held back, because a
+new step in S1 has no priority yet. So at most two
 reserved slots are pending when the update reaches its limit, and the update
 loses its bank in at most 5 + 2 = 7 cycles. The fill write becomes first after
 3 lost cycles, and then loses only to those two reserved slots and once to an
@@ -967,32 +979,35 @@ registers all are, so the grant keeps its place in the S1 budget.
 Size and timing
 ---------------
 
-Run 21 is the placement of the C0 RTL after its review (run 19 was the first
-RTL's, with 49,526 cells and 56.40%):
+Run 22 is the layout of the C0 RTL after its review and the change of design
+review row C0-8 (run 19 was the first RTL's, with 49,526 cells and 56.40%, and
+run 21 the reviewed RTL's before C0-8, with 49,437 cells and 56.37%):
 
 ==============================  ==============  ==============
 figure                          A0              C0
 ==============================  ==============  ==============
-cells after synthesis           48,102          49,437
-registers after synthesis       17,859          18,060
-cell area at the floorplan      9,596.9 um2     9,748.9 um2
-utilization at the floorplan    55.99%          56.37%
-setup slack at placement (SS)   +78.1 ps        +65.9 ps
-S1 loop (tag class) at SS       +78.1 ps        +65.9 ps
+cells after synthesis           48,102          48,816
+registers after synthesis       17,859          18,061
+cell area at the floorplan      9,596.9 um2     9,750.9 um2
+utilization at the floorplan    55.99%          56.38%
+setup slack at placement (SS)   +78.1 ps        +61.7 ps
+S1 loop (tag class) at SS       +78.1 ps        +61.7 ps
 ==============================  ==============  ==============
 
-C0 adds 1,335 cells and 152 um2, of which 201 registers: the set lists (224),
-the retry pointer (5), the read turn (1) and the aging state (7, where B0 had
-4), less the 32 blocked flops. They fit the outline at 56%, since the target
-check (``scripts/check_targets.py``) allows 55.5 to 56.5% and C0 reads 56.37%,
-0.13 points inside the band. The floorplan check of continuous integration
-has the wider band of 55 to 57% of section Outline. A change that adds more
-than about 50 um2 of cells would need a wider core, which would move the outline fixed
-at RTL freeze. The S1 loop loses about 12 ps at placement, from the set
-compare and the wider grant. After routing, C0's worst setup path by the
-flow is the S1 loop at +53.2 ps (A0 +24.7 ps, on the memory request address),
-and every path into the memory port's request register, which holds the
-read-turn gates, has +59.5 ps or more.
+C0 adds 714 cells and 154 um2, of which 202 registers: the set lists (224),
+the retry pointer (5), the read turn (1) and the aging state (8, where B0 had
+4), less the 32 blocked flops. Synthesis maps the same RTL to a few hundred
+cells more or fewer from one change to the next (run 21 had 621 more cells for
+2 um2 less), so the area, not the count, is the figure that the outline
+holds. They fit the outline at 56%, since the target check
+(``scripts/check_targets.py``) allows 55.5 to 56.5% and C0 reads 56.38%, 0.12
+points inside the band. The floorplan check of continuous integration has the
+wider band of 55 to 57% of section Outline. A change that adds more than about
+45 um2 of cells would need a wider core, which would move the outline fixed at
+RTL freeze. The S1 loop loses about 16 ps at placement, from the set compare
+and the wider grant. After routing, C0's worst setup path by the flow is the
+memory request address at +46.8 ps (A0 +24.7 ps on the same path), through
+the read-turn gates, and the S1 loop has +68.3 ps.
 
 Protocol models
 ===============

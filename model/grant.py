@@ -20,7 +20,7 @@ BOUNDS = {"update": 7, "fill": 6, "replay": 5, "proceed": 4}
 def successors(state, update_limit, fill_limit, replays, stalls, broken):
     """Yield every state one cycle later. A step is (present, on this bank, aged, lost
     cycles, kind); the schedule holds the reserved slots of the next three cycles."""
-    schedule, upd_here, upd_count, upd_lost, fill_here, fill_count, fill_lost, s0, replay, replayed = state
+    schedule, upd_here, upd_count, upd_lost, fill_here, fill_count, fill_lost, s0, replay, replayed, lent = state
     for second_update, stall, new_update, new_fill in itertools.product(
             (False, True), stalls, (False, True), (False, True)):
         reserved = schedule & 1
@@ -31,7 +31,10 @@ def successors(state, update_limit, fill_limit, replays, stalls, broken):
         upd_first = upd_here and upd_count == update_limit
         fill_first = fill_here and fill_count == fill_limit
         fill_aged = fill_here and fill_count != 0
-        step_first = step_here and s1[2]
+        # The first replay that holds S1 ahead of an aged step in S0 of this bank takes that
+        # step's turn; the step lends it once in a wait
+        s0_waits_aged = source == "replay" and s0[0] and s0[1] and s0[2]
+        step_first = step_here and (s1[2] or (s0_waits_aged and not lent))
         if broken:
             step_first = False
         bank_update = not reserved and upd_here and (upd_first or not (fill_first or step_first or fill_aged))
@@ -64,6 +67,10 @@ def successors(state, update_limit, fill_limit, replays, stalls, broken):
         else:
             s1_next = s1
         s0_next, replay_next = (s0, s1_next) if source == "replay" else (s1_next, replay)
+        # A step in S0 that a replay for its bank holds out of S1 loses the bank with it
+        if source == "replay" and s0[0] and s0[1] and step_here and not bank_step and not s0[2]:
+            s0_next = (True, True, True, s0[3], s0[4])
+        lent_next = s0_next is not None and s0_next[0] and s0_next[2] and (lent or s0_waits_aged)
 
         upd_stays = upd_here and not bank_update
         fill_stays = fill_here and not bank_fill
@@ -76,6 +83,8 @@ def successors(state, update_limit, fill_limit, replays, stalls, broken):
 
         arrivals = [NO_STEP] + [(True, here, False, 0, kind) for here in (True, False) for kind in KINDS]
         s0_options = [s0_next] if s0_next is not None and s0_next[0] else arrivals
+        if not (s0_next is not None and s0_next[0]):
+            lent_next = False
         if replay_next is not None and replay_next[0]:
             replay_options = [(replay_next, replayed)]
         else:
@@ -85,11 +94,11 @@ def successors(state, update_limit, fill_limit, replays, stalls, broken):
         for s0_option in s0_options:
             for replay_option, count in replay_options:
                 yield (next_schedule, upd_now, upd_count_next, upd_lost_next, fill_now, fill_count_next,
-                       fill_lost_next, s0_option, replay_option, count)
+                       fill_lost_next, s0_option, replay_option, count, lent_next)
 
 
 def search(update_limit, fill_limit, replays, stalls, broken):
-    start = (0, False, 0, 0, False, 0, 0, NO_STEP, NO_STEP, 0)
+    start = (0, False, 0, 0, False, 0, 0, NO_STEP, NO_STEP, 0, False)
     seen = {start}
     frontier = [start]
     worst = dict.fromkeys(BOUNDS, 0)

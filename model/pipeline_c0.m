@@ -173,6 +173,8 @@ var
   -- counts of cycles in which the head update and the fill write lost the bank
   s0_aged: boolean;
   replay_aged: boolean;
+  -- the step in S0 has lent its turn to a replay in this wait
+  s0_lent: boolean;
   update_wait: update_wait_t;
   fill_wait: fill_wait_t;
   backoff: backoff_t;
@@ -747,10 +749,12 @@ begin
   -- grant: the reserved slot, an update at its limit, a fill at its limit,
   -- a step that lost its bank, a fill that lost it, an update, a fill, a
   -- step
+  -- the first replay ahead of an aged step in S0 (always of this bank here)
+  -- goes with that step's turn, once in the step's wait
   if VARIANT = 1 | !replay_start then
     step_aged := s0_aged;
   else
-    step_aged := replay_aged;
+    step_aged := replay_aged | (s0_aged & !s0_lent);
   end;
   update_first := VARIANT != 3 & skid_start > 0 & update_wait = UPDATE_LIMIT;
   fill_present := fill_ready();
@@ -900,11 +904,15 @@ begin
       s0_aged := source != G_STEP;
     end;
   elsif replay_start then
+    -- a cycle in which the replay loses the bank counts as lost for S0 too,
+    -- and the turn stays lent until the step in S0 gets the bank
     replay_aged := source != G_STEP;
-    s0_aged := s0_present & s0_aged;
+    s0_lent := s0_present & (s0_aged | source != G_STEP) & (s0_lent | s0_aged);
+    s0_aged := s0_present & (s0_aged | source != G_STEP);
   else
     replay_aged := false;
     s0_aged := s0_present & source != G_STEP;
+    s0_lent := s0_aged & s0_lent;
   end;
   if skid_start > 0 & source != G_UPDATE then
     if update_wait < UPDATE_LIMIT then
@@ -1060,6 +1068,7 @@ begin
   clear_read(output);
   s0_aged := false;
   replay_aged := false;
+  s0_lent := false;
   update_wait := 0;
   fill_wait := 0;
   backoff := 0;

@@ -110,7 +110,7 @@ max = 1
 
 [[goal]]
 figure = "bench_max_replay_same_bank_latency_cycles"
-max = 8
+max = 7
 
 [[goal]]
 figure = "bench_max_aging_slot_latency_cycles"

@@ -313,7 +313,7 @@ diff -ruN a/rtl/rqc_tag.sv b/rtl/rqc_tag.sv
  
      // replayed step
      input  logic                  replay_valid,
-@@ -125,8 +127,14 @@
+@@ -125,8 +127,15 @@
      logic                 commit_q  [4][16][WAYS];
      logic [PLRU_BITS-1:0] plru_q    [4][16];
  
@@ -325,12 +325,13 @@ diff -ruN a/rtl/rqc_tag.sv b/rtl/rqc_tag.sv
 +    localparam logic [2:0] UPD_WAIT_LIMIT  = 3'd5;
 +
 +    logic [1:0] step_priority_q;
++    logic       step_lent_q;
 +    logic [1:0] fill_wait_q;
 +    logic [2:0] upd_wait_q;
  
      // S1 step source, replays first
      logic                  s1_valid;
-@@ -136,6 +144,8 @@
+@@ -136,6 +145,8 @@
      logic [WAYS-1:0][15:0] s1_set_oh;
      logic                  s0_queued;
      logic                  s0_evicting;
@@ -339,7 +340,7 @@ diff -ruN a/rtl/rqc_tag.sv b/rtl/rqc_tag.sv
  
      assign s1_valid     = replay_valid | s0_valid;
      assign s1_op        = replay_valid ? (replay_commit ? OP_COMMIT : OP_PROCEED) : s0_op;
-@@ -144,37 +154,73 @@
+@@ -144,37 +155,89 @@
      assign s1_set_oh    = replay_valid ? replay_set_oh : s0_set_oh;
      assign s0_queued    = queue_match & ~replay_valid;
      assign s0_evicting  = victim_match & ~replay_valid;
@@ -356,7 +357,8 @@ diff -ruN a/rtl/rqc_tag.sv b/rtl/rqc_tag.sv
 +    //   1. the reserved slot
 +    //   2. an update that has waited UPD_WAIT_LIMIT cycles
 +    //   3. a fill that has waited FILL_WAIT_LIMIT cycles
-+    //   4. a step that has lost its bank once
++    //   4. a step that has lost its bank once, or the first replay that holds S1 ahead of
++    //      such a step in S0 on the same bank
 +    //   5. a fill that has lost its bank once
 +    //   6. an update, then a fill, then a step
 +    // A step that has not lost also waits for an update that sits behind the head of the
@@ -366,6 +368,9 @@ diff -ruN a/rtl/rqc_tag.sv b/rtl/rqc_tag.sv
      logic [3:0] upd_present;
      logic [3:0] fill_present;
 +    logic       step_aged;
++    logic       s0_same_bank;
++    logic       replay_inherits;
++    logic       s0_priority_next;
      logic [3:0] step_first;
 +    logic [3:0] upd_first;
 +    logic [3:0] fill_first;
@@ -381,7 +386,13 @@ diff -ruN a/rtl/rqc_tag.sv b/rtl/rqc_tag.sv
 -    assign bank_step    = ~reserved & step_present & (step_priority_q | ~(upd_present | upd_waiting_oh | fill_present));
 -    assign bank_update  = ~reserved & upd_present & ~step_first;
 -    assign bank_fill    = ~reserved & fill_present & ~upd_present & ~step_first;
-+    assign step_aged    = replay_valid ? step_priority_q[1] : step_priority_q[0];
++    // The first replay that holds S1 ahead of an aged step in S0 on the same bank takes that
++    // step's turn, so the step loses no second cycle behind it. The S0 flag stays with its
++    // step, and the step lends its turn once in a wait (step_lent_q), so that no more than
++    // two steps win a bank in a row while an update or a fill waits.
++    assign s0_same_bank    = |(s0_bank_oh & replay_bank_oh);
++    assign replay_inherits = step_priority_q[0] & ~step_lent_q & s0_same_bank;
++    assign step_aged    = replay_valid ? (step_priority_q[1] | replay_inherits) : step_priority_q[0];
 +    assign step_first   = {4{step_aged}} & step_present;
 +    assign upd_first    = {4{upd_wait_q == UPD_WAIT_LIMIT}} & upd_present;
 +    assign fill_first   = {4{fill_wait_q == FILL_WAIT_LIMIT}} & fill_present;
@@ -393,24 +404,31 @@ diff -ruN a/rtl/rqc_tag.sv b/rtl/rqc_tag.sv
 +                        & (step_first | ~(upd_present | upd_waiting_oh | fill_present));
      assign upd_take     = |bank_update;
      assign fill_take    = |bank_fill;
-+    assign step_won     = |bank_step;
- 
+-
 -    // Step aging: a step that lost its bank to an update goes first in the next cycle it
 -    // can have the bank. The flag is kept through a reserved slot and through a replay that
 -    // holds S1 for another bank, since neither cycle lets the waiting step in. The kept term
 -    // feeds the flag back on itself, so it takes the reset.
++    assign step_won     = |bank_step;
++    assign s0_priority_next = s0_valid & (replay_valid ? step_priority_q[0] | (s0_same_bank & ~step_won)
++                                                       : ~step_won);
++
 +    // A step's flag is set by a cycle in which it is in S1 and does not get its bank, and
 +    // cleared by one in which it does, even if it cannot act then. The S0 flag is kept while
-+    // a replay holds S1, so a replay never takes the turn of the step in S0.
++    // a replay holds S1, so a replay never takes the turn of the step in S0, and it is also
++    // set by a cycle in which a replay for the same bank holds S1 and does not get the bank.
      always_ff @(posedge clk) begin
 -        step_priority_q <= (step_present & bank_update)
 -                         | (step_priority_q & (reserved | ~step_present) & {4{~reset}});
 +        if (reset) begin
 +            step_priority_q <= 2'b00;
++            step_lent_q     <= 1'b0;
 +            fill_wait_q     <= 2'd0;
 +            upd_wait_q      <= 3'd0;
 +        end else begin
-+            step_priority_q[0] <= s0_valid & (replay_valid ? step_priority_q[0] : ~step_won);
++            step_priority_q[0] <= s0_priority_next;
++            step_lent_q        <= s0_priority_next
++                                & (step_lent_q | (replay_valid & step_priority_q[0] & s0_same_bank));
 +            step_priority_q[1] <= replay_valid & ~step_won;
 +            if (!fill_valid || fill_take) begin
 +                fill_wait_q <= 2'd0;
@@ -426,7 +444,7 @@ diff -ruN a/rtl/rqc_tag.sv b/rtl/rqc_tag.sv
      end
  
      // Set read for the step
-@@ -302,7 +348,9 @@
+@@ -302,7 +365,9 @@
                      end
                  end else if (!can_alloc) begin
                      status_code = CODE_BUSY;
@@ -437,7 +455,7 @@ diff -ruN a/rtl/rqc_tag.sv b/rtl/rqc_tag.sv
                      stall = 1'b1;
                  end else begin
                      write_init = 1'b1;
-@@ -330,7 +378,7 @@
+@@ -330,7 +395,7 @@
                      queue = 1'b1;
                  end else if (!resident) begin
                      queue = 1'b1;
