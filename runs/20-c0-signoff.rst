@@ -77,7 +77,7 @@ c0-checks`` and ``make c0-equivalence``:
     utilization at the floorplan: 56.40% (target 56.0%)
     farthest instance from a spare group: 20.1 um (limit 25.0 um)
     SLVT share: 2.2% of 61590 cells (limit 32.0%)
-    eqcheck: exit 0 after 12 s (golden_x dont_care)
+    equivalence check: exit 0 after 12 s
 
 The final netlist is proved equal to the C0 RTL, with the clock-gate copies
 merged first as for A0.

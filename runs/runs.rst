@@ -29,6 +29,8 @@ run  stage reached   WAYS     WNS        TNS       hold WNS   overflow  DRC  cel
 18   release (13)    3        +24.6 (6)  0         +11.9 (6)  415 (1)   0    10,791
 19   GDS (14)        3        +32.5      0         +11.0      302 (1)   0    10,792
 20   sign-off (15)   3        +40.7 (6)  0         +5.7 (6)   302 (1)   0    10,792
+21   GDS (16)        3        +53.2      0         +13.4      295 (1)   0    not recorded
+22   GDS (17)        3        +46.8      0         +13.2      229 (1)   0    10,813
 ===  ==============  =======  =========  ========  =========  ========  ===  =============
 
 (1) gcell edges over the router's derated capacity (25% below the real one);
@@ -51,7 +53,10 @@ e4c3561, then ``--release`` on all three on that build; the figures are the
 grade's, and every figure of the three equals run 17's. (14) revision C0,
 first layout, in the working folder; the figures are the flow's. (15) C0 on
 run 19's layout, in the working folder, before its record existed: every check
-passed but the record.
+passed but the record. (16) C0 after the review's RTL fixes, from a clean
+checkout of c1b0a6a; the figures are the flow's, and its sign-off run was cut
+off by a machine shutdown before its verdict. (17) C0 with the replay turn of
+review row C0-8, in the working folder; the figures are the flow's.
 
 Runs 02 to 04 still carried the combinational APB read path, which set their
 WNS; the ``clk`` domain met by +75 ps and more.
