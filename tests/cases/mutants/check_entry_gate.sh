@@ -87,7 +87,8 @@ for part in "${parts[@]}"; do
 
     status=0
     start=$(date +%s)
-    (cd "$dir" && timeout "${ENTRY_GATE_TIMEOUT_S:-900}" sby -f entry_gate.sby "$task" > sby.log 2>&1) || status=$?
+    # The A0 miter closed in 501 s and the C0 one in 1,540 s beside other jobs; a time-out fails
+    (cd "$dir" && timeout "${ENTRY_GATE_TIMEOUT_S:-3600}" sby -f entry_gate.sby "$task" > sby.log 2>&1) || status=$?
     result=$({ grep -o 'DONE ([A-Z]*' "$dir/sby.log" || true; } | tail -n 1 | cut -c7-)
     echo "$part: ${result:-no result} (exit $status) in $(( $(date +%s) - start )) s"
     if [ $broken -eq 0 ]; then
