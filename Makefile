@@ -128,7 +128,7 @@ ci-flow: place
 	$(MAKE) check-floorplan
 
 # Each bad input in tests/cases/flow must stop the check that it is made for
-FLOW_CHECK_CASES = unmatched_constraint unconstrained_endpoint overlapping_macro open_supply_pin
+FLOW_CHECK_CASES = unmatched_constraint unconstrained_endpoint overlapping_macro open_supply_pin unbuffered_input
 
 test-flow-checks: place
 	@failed=0; passed=0; \

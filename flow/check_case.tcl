@@ -31,6 +31,12 @@ switch $case {
         set bad_check $check
         set expected "not connected to their supply"
     }
+    unbuffered_input {
+        set check check_port_buffers
+        set bad_input {source $cases/unbuffered_input.tcl}
+        set bad_check $check
+        set expected "input ports meet logic with no buffer"
+    }
     default {
         error "unknown case $case"
     }

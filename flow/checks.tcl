@@ -161,3 +161,55 @@ proc check_supplies {} {
     }
     puts "supplies: every supply pin connected, grid whole"
 }
+
+# Input ports whose net reaches a cell other than a buffer or an inverter, as a list of port,
+# net and the pins of those cells. buffer_ports puts a buffer behind every input at
+# placement, and setup repair may take it out again as it shortens a port path, which
+# sign-off's electrical check fails (ix_ctx_ready of C0, run 23).
+proc unbuffered_input_loads {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set cell [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]]
+            if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+                continue
+            }
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        if {[llength $pins]} {
+            lappend found [$bterm getName] [$net getName] $pins
+        }
+    }
+    return $found
+}
+
+# A buffer between each such port and its other loads, after a repair. Where every input is
+# buffered, as in A0, B0 and the speed grade, nothing changes. The caller places the new
+# cells with the repair's own cells.
+proc mend_port_buffers {} {
+    set mended 0
+    foreach {port net pins} [unbuffered_input_loads] {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -load_pins [get_pins $pins]
+        puts "port buffer: $port put back in front of [join $pins {, }]"
+        incr mended
+    }
+    return $mended
+}
+
+# Every input port reaches buffers and inverters alone
+proc check_port_buffers {} {
+    set found [unbuffered_input_loads]
+    if {[llength $found]} {
+        set ports {}
+        foreach {port net pins} $found {
+            lappend ports "$port ([join $pins {, }])"
+        }
+        error "[expr {[llength $found] / 3}] input ports meet logic with no buffer: [join [lrange $ports 0 9] {; }]"
+    }
+    puts "port buffers: every input port reaches buffers or inverters alone"
+}

@@ -65,6 +65,7 @@ if {$hold_miss} {
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use {HB*xp67_ASAP7_75t_R}
 }
+mend_port_buffers
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt

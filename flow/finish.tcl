@@ -16,6 +16,7 @@ global_connect
 check_placement
 check_macros
 check_supplies
+check_port_buffers
 
 drt::check_drc -output_file $reports/6_final_drc.rpt
 set markers [marker_count $reports/6_final_drc.rpt]
