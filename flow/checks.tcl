@@ -162,20 +162,28 @@ proc check_supplies {} {
     puts "supplies: every supply pin connected, grid whole"
 }
 
-# Input ports whose net reaches a cell other than a buffer or an inverter, as a list of port,
-# net and the pins of those cells. buffer_ports puts a buffer behind every input at
-# placement, and setup repair may take it out again as it shortens a port path, which
-# sign-off's electrical check fails (ix_ctx_ready of C0, run 23).
+# Data input ports whose net reaches a cell other than a buffer or an inverter, as a list of
+# port, net and the pins of those cells; clock ports are left to the clock tree. buffer_ports
+# puts a buffer behind every data input at placement, and setup repair may take it out again
+# as it shortens a port path, which sign-off's electrical check fails (ix_ctx_ready of C0,
+# run 23).
 proc unbuffered_input_loads {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
     set found {}
     foreach bterm [[ord::get_db_block] getBTerms] {
         set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"
+            || [$bterm getName] in $clock_ports} {
             continue
         }
         set pins {}
         foreach iterm [$net getITerms] {
-            set cell [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]]
+            set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
             if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
                 continue
             }
@@ -188,9 +196,8 @@ proc unbuffered_input_loads {} {
     return $found
 }
 
-# A buffer between each such port and its other loads, after a repair. Where every input is
-# buffered, as in A0, B0 and the speed grade, nothing changes. The caller places the new
-# cells with the repair's own cells.
+# A buffer between each such port and those loads. Where every data input is buffered, as in
+# A0, B0 and the speed grade, nothing changes. The caller places and routes the new cells.
 proc mend_port_buffers {} {
     set mended 0
     foreach {port net pins} [unbuffered_input_loads] {

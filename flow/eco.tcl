@@ -56,20 +56,26 @@ proc cell_signature {} {
 set cells_before [llength [$block getInsts]]
 set signature [cell_signature]
 global_route -start_incremental
+
+# An input port whose buffer an earlier setup repair took out (ix_ctx_ready of C0 in run 23)
+# gets one back, and the setup repair below then takes out no buffer. Where every data input
+# kept its buffer, as in A0, B0 and the speed grade, nothing changes.
+set mended_ports [mend_port_buffers]
+set setup_options [expr {$mended_ports > 0 ? {-skip_buffer_removal} : {}}]
+
 repair_design_rules -slew_margin 20 -cap_margin 10
 if {$setup_miss} {
-    repair_timing -setup
+    repair_timing -setup {*}$setup_options
 }
 if {$hold_miss} {
     unset_dont_use {HB*xp67_ASAP7_75t_R}
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use {HB*xp67_ASAP7_75t_R}
 }
-mend_port_buffers
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-set touched [expr {[cell_signature] ne $signature}]
+set touched [expr {[cell_signature] ne $signature || $mended_ports > 0}]
 if {$touched || $markers_before > 0} {
     detailed_route -output_drc $reports/5_eco_route_drc.rpt -verbose 1
 }

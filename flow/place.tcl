@@ -46,7 +46,6 @@ estimate_parasitics -placement
 repair_design
 write_path_classes $reports/3_place_classes_unrepaired.rpt "placement before setup repair" 100
 repair_timing -setup
-mend_port_buffers
 detailed_placement
 global_connect
 check_placement

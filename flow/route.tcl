@@ -26,7 +26,6 @@ unset_dont_use {HB*xp67_ASAP7_75t_R}
 repair_timing -hold -hold_margin 10
 set_dont_use {HB*xp67_ASAP7_75t_R}
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
-mend_port_buffers
 
 global_route -start_incremental
 detailed_placement
