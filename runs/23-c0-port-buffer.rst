@@ -20,8 +20,8 @@ Verdict
     FAIL  electrical   12 of 13 items passed
             fail port_buffers: 1 ports meet logic with no buffer or pad between: ix_ctx_ready
     PASS  goals        12 of 12 items passed
-    PASS  mutants      2 of 2 items passed
-            survivors 7, 13, 29 and 108
+    PASS  mutants      2 of 2 items passed: 27 of 30 caught, 19 of 20 in
+            control logic; survivors 7, 13, 29 and 108
 
 The run wrote C0's rows into ``runs/signoff.csv`` of the clone in spite of its
 verdict; they were not committed.
