@@ -554,7 +554,7 @@ fail on the B0 RTL under the C0 testbench (``make test-c0-bench-on-b0``,
        heads of a handle that keeps linking steps were a second way to hold
        a retry off). The plan derives the 448 cycles anew.
      - the bound checkers in every C0 run (``make c0-bound-check``, worst
-       140 of 448); the checkers fail on a C0 copy whose retries never go
+       279 of 448 in run 23); the checkers fail on a C0 copy whose retries never go
        (``make test-c0-bound-check``); the round-robin stream itself was not
        run
    * - C0-2
