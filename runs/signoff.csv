@@ -39,6 +39,32 @@ rqc_b0,setup_slack_ns,0.033896
 rqc_b0,synth_cells,48077
 rqc_b0,timed_endpoints,77986
 rqc_b0,wire_length_um,884539
+rqc_c0,bench_aging_hit_latency_cycles,6
+rqc_c0,bench_aging_slot_latency_cycles,7
+rqc_c0,bench_aging_slot_more_latency_cycles,7
+rqc_c0,bench_aging_update_rate_pct,59
+rqc_c0,bench_cycles,10308
+rqc_c0,bench_evict_rate_pct,50
+rqc_c0,bench_fill_read_wait_beats,1
+rqc_c0,bench_fill_write_wait_cycles,1
+rqc_c0,bench_hit_latency_cycles,5
+rqc_c0,bench_replay_same_bank_latency_cycles,7
+rqc_c0,bench_step_rate_pct,100
+rqc_c0,bench_update_rate_pct,100
+rqc_c0,bench_waiting_miss_cycles,11
+rqc_c0,cell_area_um2,10812.7
+rqc_c0,core_area_um2,39515.1
+rqc_c0,die_area_um2,41255.8
+rqc_c0,excepted_endpoints,3716
+rqc_c0,exceptions,20
+rqc_c0,hold_slack_ns,0.012887
+rqc_c0,max_delays_ns,6
+rqc_c0,period_ns,1
+rqc_c0,power_mw,95.1513
+rqc_c0,setup_slack_ns,0.046451
+rqc_c0,synth_cells,48816
+rqc_c0,timed_endpoints,78800
+rqc_c0,wire_length_um,866913
 rqc_fast,bench_aging_hit_latency_cycles,6
 rqc_fast,bench_aging_slot_latency_cycles,7
 rqc_fast,bench_aging_slot_more_latency_cycles,8
