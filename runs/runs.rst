@@ -31,6 +31,8 @@ run  stage reached   WAYS     WNS        TNS       hold WNS   overflow  DRC  cel
 20   sign-off (15)   3        +40.7 (6)  0         +5.7 (6)   302 (1)   0    10,792
 21   GDS (16)        3        +53.2      0         +13.4      295 (1)   0    not recorded
 22   GDS (17)        3        +46.8      0         +13.2      229 (1)   0    10,813
+23   sign-off (18)   3        +59.6 (6)  0         +12.9 (6)  229 (1)   0    10,813
+24   sign-off (19)   3        +46.5 (6)  0         +12.9 (6)  229 (1)   0    10,813
 ===  ==============  =======  =========  ========  =========  ========  ===  =============
 
 (1) gcell edges over the router's derated capacity (25% below the real one);
@@ -56,7 +58,11 @@ run 19's layout, in the working folder, before its record existed: every check
 passed but the record. (16) C0 after the review's RTL fixes, from a clean
 checkout of c1b0a6a; the figures are the flow's, and its sign-off run was cut
 off by a machine shutdown before its verdict. (17) C0 with the replay turn of
-review row C0-8, in the working folder; the figures are the flow's.
+review row C0-8, in the working folder; the figures are the flow's. (18) C0 from a clean checkout of 0db52da with
+``--record``; failed on the input buffer of ``ix_ctx_ready``, which placement
+had taken out. (19) C0 from a clean checkout of 1946ca6 with ``--record``, the
+buffer put back by the ECO stage; every check passed but ``rebuilt``, on the
+views committed before the change, and its figures are C0's record.
 
 Runs 02 to 04 still carried the combinational APB read path, which set their
 WNS; the ``clk`` domain met by +75 ps and more.
