@@ -362,25 +362,27 @@ of it in the interface specification, section Revision C0:
   every second cycle of a bank behind a stream of commits: the head update
   loses its bank in at most 7 cycles instead.
 
-The C0 sign-off run of run 20 gives these figures against B0's of run 18:
+The C0 sign-off run of run 24, whose figures are C0's record, gives these
+figures against B0's of run 18:
 
 ==========================  ==================================  =====================================
-item                        B0 (run 18)                         C0 (run 20)
+item                        B0 (run 18)                         C0 (run 24)
 ==========================  ==================================  =====================================
-setup at SS, hold at FF     +33.9 ps, +13.1 ps                  +40.7 ps, +5.7 ps
-port skew at SS             18.2 ps (limit 50)                  24.6 ps (limit 50)
-clock latency at SS, mean   255 ps                              275 ps
-power at the workload       94.7 mW                             95.0 mW
-IR drop inside the block    0.71%                               0.68%, limit 2%
-cells after synthesis       48,102 (A0's netlist)               49,526
+setup at SS, hold at FF     +33.9 ps, +13.1 ps                  +46.5 ps, +12.9 ps
+port skew at SS             18.2 ps (limit 50)                  12.3 ps (limit 50)
+clock latency at SS, mean   255 ps                              259 ps
+power at the workload       94.7 mW                             95.2 mW
+IR drop inside the block    0.71%                               0.71%, limit 2%
+cells after synthesis       48,102 (A0's netlist)               48,816
+cells placed and routed     61,532                              62,297
 timing views                ``views/``, ``build/b0_views``      ``views/c0/``, ``build/c0_views``
 ==========================  ==================================  =====================================
 
 The port timing differs from B0's, since C0's cells and clock tree are its
-own: take its arcs from its own models. Its hold margin at FF is the smallest
-of the configurations, on the memory response inputs into the fill buffer,
-so a top that adds hold on those inputs should read it from C0's fast-corner
-model. C0's spare grid is A0's and its focus groups follow its own hook flops,
+own: take its arcs from its own models. Its worst setup path starts at
+``ix_ctx_ready`` and ends at a clock-gate enable of the link, through the
+port's input buffer, so a top should time that input from C0's model and not
+from B0's. C0's spare grid is A0's and its focus groups follow its own hook flops,
 so C0 can take metal-only fixes of its own; B0's spare list does not apply to
 it. The speed grade keeps B0's function in this release.
 

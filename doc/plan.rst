@@ -1009,6 +1009,13 @@ and the wider grant. After routing, C0's worst setup path by the flow is the
 memory request address at +46.8 ps (A0 +24.7 ps on the same path), through
 the read-turn gates, and the S1 loop has +68.3 ps.
 
+Placement's repair took the input buffer of ``ix_ctx_ready`` out on C0 (run
+23), which sign-off's electrical check fails. The ECO stage puts such a buffer
+back and its setup repair then removes none (run 24). The buffer costs about
+13 ps on the port's paths into the link's clock-gate enables, which are then
+C0's worst setup paths: +46.5 ps at SS by the sign-off command, against +59.6
+ps without the buffer.
+
 Protocol models
 ===============
 
