@@ -108,5 +108,5 @@ added. The flop is read only where ``step_priority_q[0]`` is set (the lend
 term) and in its own next state, which ``s0_valid`` gates. Both are cleared
 by the same core reset, so in the first cycle after a reset the inverted value
 meets a cleared flag and a clear ``s0_valid`` and is overwritten with zero.
-That is a reading of the RTL; no proof or test was made for it in this run
-(``tests/cases/mutants/README.rst``).
+That was a reading of the RTL in this run; ``check_lent_reset.sh`` proves it
+since (``tests/cases/mutants/README.rst``, section Mutant 29 of C0).
