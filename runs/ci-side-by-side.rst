@@ -77,3 +77,30 @@ package installation included, and gave ``16 passed, 0 failed`` in 940 s
 292 s, ``fast-flow`` 87 s once A0's flow and equivalence case had ended, A0's
 early run 540 s and ``fast-early`` 511 s, the two early runs overlapping by
 about 2 minutes 25 s; ``fast-early`` ended last.
+
+With revision C0's four jobs (``c0-flow``: its source tree, synthesis,
+placement, placed-netlist equivalence and floorplan check; ``c0-function``:
+the sign-off command's lock, design, bench, coverage and mutants checks on
+C0; ``c0-early``: its early run on the placed DEF; ``c0-bounds``: the bound
+checkers, their planted-fault test and the C0 bench's cases on the B0 RTL),
+CI has 20 jobs. It was timed twice, neither time on an idle machine:
+
+- a fresh clone of commit 0db52da with an empty HOME and ``CI_CORES=7``,
+  beside run 23's C0 build and sign-off run and the C0 mutant proofs:
+  ``20 passed, 0 failed`` in 4,209 s (70 minutes);
+- a fresh clone of commit 65c0a9c with an empty HOME and ``CI_CORES=6``,
+  beside run 25's ``make signoff`` (the release, 8 threads and its own
+  checks): ``20 passed, 0 failed`` in 5,151 s (86 minutes).
+
+In the second, from ``build/ci/timeline.txt``: placement 66 s, the function
+checks 584 s, A0's early run 1,057 s, ``fast-early`` 1,060 s, the C0 function
+checks 729 s and ``c0-early`` 1,039 s. With 6 cores the three early runs and
+the two function runs went one after another, and these five set the time:
+together 4,469 s of the 5,151. On all 15 cores the three early runs (6
+threads each) could not all overlap either, since two of them and a function
+run already take 19 threads. CI on the whole machine with C0's jobs was not
+timed. Going by the timing after run 18 on the idle machine (an early run
+about 9 minutes, the function checks about 5), it is expected to take more
+than the aim of 20 minutes, about 25, with the three early runs and the two
+function runs setting the time; that is an estimate, not a measurement. C0's
+jobs stay in CI, as asked.
