@@ -32,7 +32,7 @@ Results
 
 ::
 
-    make signoff SIGNOFF_FLAGS=--release (65c0a9c): not yet ended
+    make signoff SIGNOFF_FLAGS=--release (65c0a9c): 4 h 44 min in all (17,039 s), exit 0
 
     A0 (signoff/rqc.toml --release)
     PASS  lock (2 of 2), rebuilt (4 of 4), size, design (14 of 14), structure,
@@ -56,7 +56,9 @@ Results
     SIGNOFF PASS rqc_fast: 30 passed
 
     C0 (signoff/rqc_c0.toml --release)
-    still running when this record was committed
+    PASS  as A0, with goals (12 of 12) and record (28 of 28)
+    N/A   frozen, antenna, levels, faults
+    SIGNOFF PASS rqc_c0: 30 passed; not applicable: frozen, antenna, levels, faults
 
     own checks (make signoff at 65c0a9c)
     A0:  scan-sim 16 of 16 chains; xcheck-rtl and xcheck-netlist passed;
@@ -85,18 +87,18 @@ Results
 Figures
 =======
 
-Read from the sign-off command's reports of this run. A0's, B0's and the grade's equal run 18's.
+Read from the sign-off command's reports of this run. A0's, B0's and the grade's equal run 18's, and C0's run 24's; the record check of each configuration passed.
 
 ==========================  ============  ============  ============  ============  ============
 figure                      A0            B0            rqc_fast      C0            limit
 ==========================  ============  ============  ============  ============  ============
 period                      1000 ps       1000 ps       888.8 ps      1000 ps
-setup slack at SS           +35.7 ps      +33.9 ps      +24.6 ps      (running)     0
-hold slack at FF            +13.0 ps      +13.1 ps      +11.9 ps      (running)      0
+setup slack at SS           +35.7 ps      +33.9 ps      +24.6 ps      +46.5 ps      0
+hold slack at FF            +13.0 ps      +13.1 ps      +11.9 ps      +12.9 ps      0
 synthesis cells             48,102        48,077        48,521        48,816
 placed cells                61,532        61,532        63,237        62,297
 SLVT share (final cells)    4.3%          4.3%          12.6%         8.3%          32%
-power (workload, TT)        95.8 mW       94.7 mW       106.1 mW      (running)
+power (workload, TT)        95.8 mW       94.7 mW       106.1 mW      95.2 mW
 ==========================  ============  ============  ============  ============  ============
 
 Not run in this record: the protocol models (``make model``) and the mutant

@@ -33,6 +33,7 @@ run  stage reached   WAYS     WNS        TNS       hold WNS   overflow  DRC  cel
 22   GDS (17)        3        +46.8      0         +13.2      229 (1)   0    10,813
 23   sign-off (18)   3        +59.6 (6)  0         +12.9 (6)  229 (1)   0    10,813
 24   sign-off (19)   3        +46.5 (6)  0         +12.9 (6)  229 (1)   0    10,813
+25   release (20)    3        +46.5 (6)  0         +12.9 (6)  229 (1)   0    10,813
 ===  ==============  =======  =========  ========  =========  ========  ===  =============
 
 (1) gcell edges over the router's derated capacity (25% below the real one);
@@ -62,7 +63,11 @@ review row C0-8, in the working folder; the figures are the flow's. (18) C0 from
 ``--record``; failed on the input buffer of ``ix_ctx_ready``, which placement
 had taken out. (19) C0 from a clean checkout of 1946ca6 with ``--record``, the
 buffer put back by the ECO stage; every check passed but ``rebuilt``, on the
-views committed before the change, and its figures are C0's record.
+views committed before the change, and its figures are C0's record. (20)
+release 1.3: A0, B0, the speed grade and C0 built in a clean checkout of
+6ba737a, then ``make signoff SIGNOFF_FLAGS=--release`` at 65c0a9c; SIGNOFF
+PASS for all four, the figures are C0's, and those of A0, B0 and the grade
+equal run 18's.
 
 Runs 02 to 04 still carried the combinational APB read path, which set their
 WNS; the ``clk`` domain met by +75 ps and more.
