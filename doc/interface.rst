@@ -60,7 +60,7 @@ SP that the block keeps beside the tag, because SP only changes when the row is
 written. A distance is an IEEE-754 single that is never negative, and
 distances are compared as unsigned 32-bit integers, which orders such floats
 correctly. An init writes the distance as +infinity (``0x7F800000``) and the
-primitive index as ``0xFFFFFF``.
+primitive index as ``0xFFFFFF``. An init writes entries 1 to 5 as zero.
 
 Each way also has a count of outstanding node fetches (0 to 3). A context with
 a nonzero count is pinned: the intersection unit owns its stack, it is never
@@ -268,7 +268,8 @@ stack row whole, with the new SP in [250:248] and zero in [255:251], and sets
 the count to C - retire + start. If the new count is zero and abort pending is
 set, the way is freed. An update that breaks any of these rules, or whose SP
 is above 6, is dropped: nothing changes, and ``UPD_ERR`` is set in STATUS. The
-unit keeps at most three node fetches outstanding for a context.
+unit keeps at most three node fetches outstanding for a context. Updates take
+effect in the order of their transfer.
 
 A proceed that hits is offered at ``ix_ctx`` five cycles after its step
 transfer, when ``ix_ctx_ready`` is high and nothing else waits for its bank or
@@ -293,11 +294,12 @@ port                   dir  width  meaning
 
 A context lives in memory at ``CTX_BASE + handle * 64``: the state row in the
 first 32 bytes and the stack row in the next 32, bit 0 of a row at the lowest
-byte. An eviction sends two write requests, the state row at that address and
-then the stack row at the address plus 32. A fill sends one read request at
-the context's address, and memory answers with two beats, the state row and
-then the stack row. Memory answers reads in request order, and a read returns
-the data of every write that it accepted before it. The block reads a handle
+byte. The sum wraps at 40 bits. An eviction sends two write requests, the
+state row at that address and then the stack row at the address plus 32. A
+fill sends one read request at the context's address, and memory answers with
+two beats, the state row and then the stack row. Memory answers reads in
+request order, and a read returns the data of every write that it accepted
+before it. The block reads a handle
 only after both write requests of any eviction of that handle have been
 accepted, so a fill always returns the last context written. Apart from that,
 the order of requests for different handles is free.
@@ -324,10 +326,11 @@ port                   dir  width  meaning
 
 An access completes in its first access cycle (no wait state) whenever the APB
 side has held a valid copy of the configuration since the cycle before. It
-waits only after an APB reset, until the copy is reloaded. ``apb_prdata`` and
-``apb_pslverr`` are registered, so a read returns the register's value in the
-setup phase, or in the last wait state if there is one. ``apb_paddr[1:0]`` is
-ignored.
+waits only after an APB reset, until the copy is reloaded, and then completes
+at the latest at the 13th rising edge of ``apb_clk`` after ``apb_rst_n``
+rises. ``apb_prdata`` and ``apb_pslverr`` are registered, so a read returns
+the register's value in the setup phase, or in the last wait state if there
+is one. ``apb_paddr[1:0]`` is ignored.
 
 Registers:
 
@@ -364,7 +367,8 @@ through its own synchronizer. A read whose setup phase falls within about
 three ``apb_clk`` cycles after ``rst_n`` falls can therefore still return the
 old bits. A core reset shorter than two ``apb_clk`` periods may not be seen by
 the APB side at all, and STATUS then keeps its old bits until the core's first
-report, up to about 70 ns after ``rst_n`` rises.
+report, at most 73 ns after ``rst_n`` rises for any phase of a 100 MHz
+``apb_clk``.
 
 Scan and clock ports (north edge)
 =================================
@@ -399,16 +403,21 @@ A core reset (``rst_n``) resets the whole ``clk`` domain: the shader logic,
 the intersection unit and the memory port on the other side of the block are
 reset with it, and a testbench resets its models of them too. It clears the
 tags, the counts, the replay queue and all work in flight, so every resident
-context is lost. The three readies (``sh_step_ready``, ``ix_upd_ready``,
-``mem_rsp_ready``) and the three valids (``sh_status_valid``,
-``ix_ctx_valid``, ``mem_req_valid``) are gated with the synchronized reset
-after their registers, so they are low from the first cycle in which the reset
-acts until it ends. CTX_BASE keeps its value, and STATUS reads zero while the
-core is in reset, because its bits belong to the core. ``ix_upd_ready`` and
-``mem_rsp_ready`` rise in the first cycle after the reset ends. The core then
-waits 40 cycles, asks the APB side for the configuration, and keeps
-``sh_step_ready`` low until its copy has arrived, up to about 102 cycles after
-``rst_n`` rises. ``CORE_READY`` in STATUS follows as above.
+context is lost. A context already written to memory is kept, and a later
+proceed or commit fills it back. The three readies (``sh_step_ready``,
+``ix_upd_ready``, ``mem_rsp_ready``) and the three valids
+(``sh_status_valid``, ``ix_ctx_valid``, ``mem_req_valid``) are gated with the
+synchronized reset after their registers, so they are low from the first
+cycle in which the reset acts until it ends. CTX_BASE keeps its value, except
+after the overlaps below, and STATUS reads zero while the core is in reset,
+because its bits belong to the core. ``ix_upd_ready`` and ``mem_rsp_ready``
+rise in the first cycle after the reset ends. Memory sends a beat only in
+answer to a read, so no beat comes before the block's first read after the
+reset. The core then waits 40 cycles, asks the APB side for the
+configuration, and keeps ``sh_step_ready`` low until its copy has arrived.
+With no APB write or reset in that time, ``sh_step_ready`` rises at the latest
+88 cycles after ``rst_n`` rises (93 in ``rqc_fast``). ``CORE_READY`` in
+STATUS follows as above.
 
 An APB reset (``apb_rst_n``) alone leaves the core untouched. While it lasts,
 ``apb_pready`` is low. When it ends, the APB side reloads its copy from the
@@ -417,6 +426,23 @@ If the core has no valid copy at that time, for example because it is in reset
 itself, the APB side loads the reset values, completes accesses at once, and
 sends those values to the core. So no APB access ever waits on a core in
 reset, and after both resets in any overlap both copies hold the reset values.
+
+A reset of one side while the other is still leaving its own reset counts as
+an overlap, because one side then holds the only copy of CTX_BASE:
+
+* an APB reset that starts within 63 ``clk`` cycles after ``rst_n`` rises
+  (66 in ``rqc_fast``), before the core has taken its copy from the APB side
+* a core reset that starts within 9 ``apb_clk`` cycles after ``apb_rst_n``
+  rises, before the APB side has reloaded its copy from the core
+
+CTX_BASE is then lost. Both copies hold the reset values while STATUS reads
+``CORE_READY`` = 1, and evictions and fills use address ``handle * 64``. The
+value is kept by an APB reset that starts once ``sh_step_ready`` has been high
+after the core reset, or once a STATUS read that completes more than 73 ns
+after ``rst_n`` rises has returned ``CORE_READY`` = 1. It is kept by a core
+reset that starts once the first APB access after the APB reset has
+completed. Otherwise software writes CTX_BASE again, which it may do because
+the core reset has lost every resident context.
 
 In A0 a write can be lost to an APB reset. A write that waits behind the
 handshake of an earlier write, and completes less than about four ``apb_clk``
@@ -458,17 +484,18 @@ that may be taken, or than fill slots or victim   without a way and is retried; 
 buffers                                           the order of their fills is free
 two queued handles that need the same way         each is replayed in turn; a filled way is kept
                                                   until its queued steps are replayed
-a core reset with traffic in flight               every context and transfer in flight is lost; the
-                                                  neighbours are reset with the block
+a core reset with traffic in flight               every resident context and every transfer in
+                                                  flight is lost; the neighbours are reset with the
+                                                  block
 an APB access in the first cycle after an APB     waits (``apb_pready`` low) until the reload from
-reset                                             the core, or the reset values, are in place
+reset                                             the core, or the reset values, are in place, at
+                                                  most as section Register block states
 an APB access in the first cycle after a core     completes at once from the APB copy; STATUS reads
 reset                                             zero until the core reports
 an APB write, then an APB reset                   see Resets: a write that waited behind another
                                                   can be lost (A0)
 a step in the first cycle after a core reset      not accepted until the core has its configuration
-an update or memory beat in the first cycle       accepted
-after a core reset
+an update in the first cycle after a core reset   accepted
 ================================================  =================================================
 
 Revision B0

@@ -375,7 +375,7 @@ through the status snapshot within 11 ``apb_clk`` cycles, and an APB reset
 alone reloads it from the core. Only a STATUS write sets bits of the clear
 mask, and the mask is emptied at each launch, so a CTX_BASE write or the
 re-push after a core reset carries a zero mask unless a STATUS write is still
-waiting to be sent. The write loss of section Known limitation of A0 remains
+waiting to be sent. The write loss of section Known limitations remains
 in B0, where a lost clear leaves the flag set. ID is the same in both
 revisions.
 
@@ -574,8 +574,8 @@ After a core reset, both handshakes wait 40 ``clk`` cycles. That is longer than
 three ``apb_clk`` periods, so the APB side has seen the snapshot request fall
 even after a very short reset, and an APB reset that overlapped it has
 withdrawn any push it launched. The snapshot then reports an invalid copy, the
-APB side pushes its own, and the core takes no step until it has arrived, up
-to about 102 ``clk`` cycles after the reset ends. After an APB reset, the APB
+APB side pushes its own, and the core takes no step until it has arrived, at
+most 88 ``clk`` cycles after ``rst_n`` rises. After an APB reset, the APB
 side takes its copy from a fresh snapshot. If the core has no valid copy at
 that time (it is in reset, or its copy is invalid), the APB side loads the
 reset values, answers accesses at once and sends those values to the core. So
@@ -591,8 +591,8 @@ read multiplexer. In run 01 the combinational read path missed by about
 200 ps. ``apb_pready`` follows the valid copy one cycle late, so that the read
 register has sampled the valid copy before an access can complete.
 
-Known limitation of A0
-----------------------
+Known limitations
+-----------------
 
 A write that completes less than about four ``apb_clk`` cycles before an APB
 reset can be lost. A write that finds the push handshake
@@ -604,8 +604,17 @@ and the write (a new CTX_BASE or a clear of a STATUS bit) is gone without an
 error. A write on an idle handshake is pushed
 in the next cycle and reaches the core even when the reset follows at once.
 Software that resets the APB side alone must wait four ``apb_clk`` cycles after
-its last write. The interface specification states the limitation in
-section Resets.
+its last write.
+
+A reset of one domain while the other is still leaving its own reset sets
+CTX_BASE to zero in both copies. After a core reset the APB side holds the
+only copy until the core has taken it, and after an APB reset the core holds
+the only copy until the APB side has reloaded it. A reset of the side that
+holds the only copy leaves neither, and the reload then takes the reset
+values. Since that second reset comes while a core reset has already lost
+every context, software can write CTX_BASE again. We keep the design as it
+is. The interface specification states both limitations, with their windows,
+in section Resets.
 
 Power grid
 ==========
