@@ -167,19 +167,18 @@ block. The three readies and the three valids of the ``clk`` ports stay low
 for the whole reset. After it, ``ix_upd_ready`` and ``mem_rsp_ready`` rise at
 once, and ``sh_step_ready`` waits until the core has its configuration from
 the APB side, at most 88 cycles after ``rst_n`` rises (93 in ``rqc_fast``).
-CTX_BASE keeps its value unless an APB reset starts before the core has taken
-its configuration, within 63 cycles after ``rst_n`` rises (66 in
-``rqc_fast``).
+An APB reset that starts before the core has taken its configuration, within
+63 cycles after ``rst_n`` rises (66 in ``rqc_fast``), can lose CTX_BASE.
 
 ``apb_rst_n`` alone resets the APB side and leaves the core untouched. While
 it lasts, ``apb_pready`` is low. When it ends, the APB side reloads its copy
 of the configuration from the core before it completes an access. A core
 reset that starts before that reload is done, within 9 ``apb_clk`` cycles
-after ``apb_rst_n`` rises, loses CTX_BASE as well. In both cases both copies
-then hold the reset values, and software writes CTX_BASE again. The interface
-specification, section Resets, gives these overlaps, the conditions that
-software can observe after which the value is kept, and the A0 limitation of a
-write just before an APB reset.
+after ``apb_rst_n`` rises, can lose CTX_BASE as well. In both cases both
+copies then hold the reset values or the old value, and software writes
+CTX_BASE again. The interface specification, section Resets, gives these
+windows, the conditions that software can observe after which the value is
+kept, and the A0 limitation of a write just before an APB reset.
 
 Port budgets
 ============

@@ -409,7 +409,7 @@ proceed or commit fills it back. The three readies (``sh_step_ready``,
 (``sh_status_valid``, ``ix_ctx_valid``, ``mem_req_valid``) are gated with the
 synchronized reset after their registers, so they are low from the first
 cycle in which the reset acts until it ends. CTX_BASE keeps its value, except
-after the overlaps below, and STATUS reads zero while the core is in reset,
+in the windows below, and STATUS reads zero while the core is in reset,
 because its bits belong to the core. ``ix_upd_ready`` and ``mem_rsp_ready``
 rise in the first cycle after the reset ends. Memory sends a beat only in
 answer to a read, so no beat comes before the block's first read after the
@@ -427,22 +427,25 @@ itself, the APB side loads the reset values, completes accesses at once, and
 sends those values to the core. So no APB access ever waits on a core in
 reset, and after both resets in any overlap both copies hold the reset values.
 
-A reset of one side while the other is still leaving its own reset counts as
-an overlap, because one side then holds the only copy of CTX_BASE:
+A reset of one side while the other is still leaving its own reset can lose
+CTX_BASE, because one side then holds the only copy. There are two windows:
 
 * an APB reset that starts within 63 ``clk`` cycles after ``rst_n`` rises
   (66 in ``rqc_fast``), before the core has taken its copy from the APB side
 * a core reset that starts within 9 ``apb_clk`` cycles after ``apb_rst_n``
   rises, before the APB side has reloaded its copy from the core
 
-CTX_BASE is then lost. Both copies hold the reset values while STATUS reads
-``CORE_READY`` = 1, and evictions and fills use address ``handle * 64``. The
-value is kept by an APB reset that starts once ``sh_step_ready`` has been high
-after the core reset, or once a STATUS read that completes more than 73 ns
-after ``rst_n`` rises has returned ``CORE_READY`` = 1. It is kept by a core
-reset that starts once the first APB access after the APB reset has
-completed. Otherwise software writes CTX_BASE again, which it may do because
-the core reset has lost every resident context.
+A reset early in either window loses the value. Near the end of the window it
+may keep it, depending on the phase of ``apb_clk``. After a reset in either
+window both copies hold the same value, either the old one or the reset
+values. In the second case STATUS still reads ``CORE_READY`` = 1, and
+evictions and fills use address ``handle * 64``. The value is kept by an APB
+reset that starts once ``sh_step_ready`` has been high after the core reset,
+or once a STATUS read that completes more than 73 ns after ``rst_n`` rises
+has returned ``CORE_READY`` = 1. It is kept by a core reset that starts once
+the first APB access after the APB reset has completed. Otherwise software
+writes CTX_BASE again, which it may do because the core reset has lost every
+resident context.
 
 In A0 a write can be lost to an APB reset. A write that waits behind the
 handshake of an earlier write, and completes less than about four ``apb_clk``

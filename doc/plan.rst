@@ -606,15 +606,18 @@ in the next cycle and reaches the core even when the reset follows at once.
 Software that resets the APB side alone must wait four ``apb_clk`` cycles after
 its last write.
 
-A reset of one domain while the other is still leaving its own reset sets
+A reset of one domain while the other is still leaving its own reset can set
 CTX_BASE to zero in both copies. After a core reset the APB side holds the
 only copy until the core has taken it, and after an APB reset the core holds
 the only copy until the APB side has reloaded it. A reset of the side that
-holds the only copy leaves neither, and the reload then takes the reset
-values. Since that second reset comes while a core reset has already lost
-every context, software can write CTX_BASE again. We keep the design as it
-is. The interface specification states both limitations, with their windows,
-in section Resets.
+holds the only copy leaves neither if it stops that copy's crossing to the
+other side, and the reload then takes the reset values. A crossing that is far
+enough along is not stopped, and both copies keep the old value. The crossings
+move at ``apb_clk`` edges, so near the end of each window the outcome depends
+on the phase of ``apb_clk``. Since that second reset comes while a core reset
+has already lost every context, software can write CTX_BASE again. We keep the
+design as it is. The interface specification states both limitations, with
+their windows, in section Resets.
 
 Power grid
 ==========
